@@ -1316,1014 +1316,6 @@ Hold at FF meets with +3.0 ps at the cluster alone, where the layout keeps
 timing, on a scan input into a tile's chain. The tile alone meets hold at FF
 with +6.0 ps and shift setup with +5.19 ns.
 
-Loop timing and SLVT`_.
-
-The ready flag and the local tag are kept in registers because finding a
-segment's register takes a shift by ``lmul - size``, which is too slow for the
-loop. Each entry works out both one cycle ahead, for the segment that will be
-current.
-
-Flush
-~~~~~
-
-Every micro-op accepted at or before the flush cycle ``F`` is compared exactly
-once, and none accepted later is compared. Take a micro-op M accepted in cycle
-``a``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - accepted in
-     - compared by
-   * - ``a = F``
-     - the top, in D1 during ``F + 1``
-   * - ``a = F - 1``
-     - the tile's write-port compare in ``F + 2``, when M is on ``wr0`` or
-       ``wr1``
-   * - ``a <= F - 2``
-     - the tile's array compare in ``F + 2``, since M was written by the end
-       of ``F + 1``
-   * - ``a >= F + 1``
-     - nobody, because M reaches D1 after the top's compare and the tile
-       after ``F + 2``
-
-The top compares in D1, and the tile compares one cycle later. In ``F + 2``
-the tile removes the younger entries and write-port micro-ops, and it blocks
-the select winner if that one is younger. Blocking the winner alone is exact
-because a tile's entries arrive in program order: when the oldest requester
-is younger than the flush, so is every other requester. The last younger
-segment can therefore be selected in ``F + 1`` and leave on ``iss_*`` in
-``F + 2``. A micro-op dropped in D1 is not steered, takes no entry credit and
-does not clear its destination. Entries and write-port micro-ops removed in
-the tile are counted in ``free_count``. Two flushes in consecutive cycles are
-both applied, since each stage holds its own flush.
-
-Credits
-~~~~~~~
-
-Entry credits stay inside the cluster. Dispatch keeps one counter a tile,
-``ENTRIES`` after a core reset. Steering takes one from the tile it picks for
-each micro-op that survives the D1 flush, and ``free_count`` gives them back.
-``free_count`` is registered in the tile and again in the column, so the
-counter has an entry back at the end of the second cycle after the tile freed
-it. ``OCCUPANCY_LO`` and ``OCCUPANCY_HI`` read ``ENTRIES`` less the counter,
-which lags the tile by the same two cycles, or three after the last segment
-was selected.
-
-``disp_ready`` for cycle ``c + 1`` is loaded at the end of ``c``. Two groups
-stand between it and the credits. The group in D1 during ``c`` is placed now,
-and the counters after its steering and this cycle's frees (``credit_next``)
-are known exactly. The group accepted in ``c`` is steered in ``c + 1`` from a
-start tile that the logic does not work out. Steering gives a group one
-micro-op in every open tile before it gives any tile a second. A first
-micro-op lowers a tile's places (``min(2, credit)``) only when the tile has one
-or two credits, and a second only when it has two or three. Counting these
-tiles bounds the places that a group of ``a`` micro-ops can close, wherever
-the rotation starts:
-
-* ``min(a, first_closing)`` when ``a`` is at most ``open_tiles``
-* ``first_closing + min(a - open_tiles, second_closing)`` otherwise
-
-Over the enabled tiles, ``open_tiles`` counts those with a credit,
-``first_closing`` those with one or two and ``second_closing`` those with two
-or three. Slot ``i`` is offered when ``open_places``, the sum of
-``min(2, credit_next)``, exceeds this bound by more than ``i``, and ``i`` is
-below ``DISPATCH_LIMIT`` clamped to 4. One offer is worked out for each size
-of the group at the port, and the accepted size selects among them, so
-``disp_valid`` only drives a multiplexer. Frees that arrive later only add
-credits and a flush only drops micro-ops, which keeps the promise safe.
-
-For example, take only tiles 0 and 1 enabled, with 3 and 1 credits after this
-cycle's steering, and a group of two being accepted. There are 2 + 1 = 3
-places. The group puts one micro-op in each tile, and only tile 1 can lose a
-place to a first micro-op, so the bound is 1 and the next cycle offers two
-slots. The group in fact leaves 2 and 0 credits, which is exactly two places.
-
-Issue credits belong to the pipe links. Each tile counts the segments
-outstanding on its link, one up for each selected segment and one down for
-each ``iss_credit``. At the end of every cycle it registers whether the count
-is below ``cfg_credits``, and it selects a segment only while that registered
-check holds. A credit returned in cycle ``c`` therefore serves the segment
-selected in ``c + 1``, and a new ``cfg_credits`` value counts from the cycle
-after it reaches the tile. The count is compared and never reloaded, so a
-changed configuration acts as a difference, as the interface requires. A
-return while the count is 0 is dropped, which keeps the count from wrapping.
-If a pipe returns a credit ``r`` cycles after the segment appears on
-``iss_*``, the tile issues every cycle once ``ISSUE_CREDITS`` is at least
-``r + 2``. The reset value of 4 covers pipes with ``r`` up to 2.
-
-Configuration changes
-~~~~~~~~~~~~~~~~~~~~~
-
-The core side of the ring node holds the configuration that the cluster runs
-on (``cfg_enable``, ``cfg_credits`` and ``cfg_limit``). It takes a push in a
-cycle ``T`` in which the synchronized request is up and its acknowledge is
-still down (``cfg_load``), and it raises the acknowledge at the end of ``T``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 90
-
-   * - cycle
-     - what happens
-   * - ``T``
-     - The push is taken. The promise register loads 0, and the core copy
-       loads the new configuration at the end of the cycle.
-   * - ``T + 1``
-     - ``disp_ready`` is 0, so nothing is accepted. D1 steers the group
-       accepted in ``T`` with steering's copy of the tile enables, which still
-       holds the old value. ``disp_ready`` for ``T + 2`` is worked out from
-       the new configuration. The tiles see the new ``cfg_credits``.
-   * - ``T + 2``
-     - Steering's copy holds the new tile enables, and the tiles' credit
-       check uses the new ``cfg_credits``.
-
-Steering's copy of the tile enables is a register loaded from the core copy
-every cycle. A group's promise is worked out two cycles before D1 steers it,
-from the core copy of that cycle, while steering reads the core copy of the
-cycle in between. The two differ only when a push landed in the promise cycle,
-and then the promise is 0. Every group is therefore steered under the
-configuration that it was promised under. ``DISPATCH_LIMIT`` only affects the
-promise and needs no second copy.
-
-After a core reset the core copy holds the ring registers' reset values and
-asks the ring node for a push (``config_wanted``). ``disp_ready`` stays 0 until
-that push has landed.
-
-Clock gating
-~~~~~~~~~~~~
-
-Registers that load rarely are clocked through ``viq_clock_gate``. The rest
-run on the free clock because they change almost every cycle under load.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 45 35 20
-
-   * - registers
-     - enable
-     - gates
-   * - micro-op fields of an entry (148 bits)
-     - entry written
-     - 16 a tile
-   * - issue payload register
-     - segment selected and tile out of reset
-     - 1 a tile
-   * - capture registers of a dispatch slot
-     - slot accepted
-     - 4
-   * - broadcast registers of a slot
-     - slot kept after the D1 flush
-     - 4
-   * - column register of a write port
-     - port loaded
-     - 16
-
-That is 17 gates in a tile and 24 at the top. Valid bits, segment counters,
-ready bits and flags, local tags, the age matrix, tag and flush registers,
-credit counters, the scoreboard and the whole ring node run on the free clock.
-The issue register keeps its payload through a core reset because its gate
-stays closed while the tile is in reset. In shift mode ``scan_en`` opens every
-gate.
-
-Register ring and clock crossings
----------------------------------
-
-The ring node decodes one request at a time and keeps its own copy of the
-configuration. A read of a configuration register, a write to a status
-register and any access to an unused address are answered from the ring side
-alone. Every exchange with the core side goes over one four-phase handshake.
-The ring side raises ``xfer_req`` over held data, the core side answers with
-``core_ack``, the ring side drops its request and the core side its
-acknowledge. A new exchange starts only once the ring side sees the
-acknowledge low.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 44 38
-
-   * - exchange
-     - started by
-     - data
-   * - push
-     - a ring write to a configuration register, or the core side's request
-       for its configuration after a core reset (``config_wanted``)
-     - the whole configuration (43 bits), ring to core
-   * - readback
-     - the ring node after a ring reset
-     - the core side's configuration (43 bits), core to ring
-   * - status fetch
-     - a ring read of 0x10, 0x11 or 0x12
-     - the addressed word, core to ring
-
-A write changes the ring node's copy when its push starts and is answered
-when the acknowledge comes back. A status read is answered from the core
-side's snapshot, which the core side loads in the cycle in which it takes the
-fetch and holds until the next fetch. ``OCCUPANCY_LO`` and ``OCCUPANCY_HI``
-come from the entry credit counters and lag the tiles as given in Credits.
-``ISSUED_SEGMENTS`` counts a registered copy of ``iss_valid``, so a segment
-on ``iss_*`` in cycle ``x`` is in the count from cycle ``x + 2``.
-
-The readback owed after a ring reset goes first, and requests wait for it. A
-write made meanwhile therefore lands on top of the fields read back and is
-pushed after them. A push for ``config_wanted`` starts only when no request is
-waiting, and a write's push serves the same purpose. The core side takes
-nothing while it is in reset or while its synchronized copy of the ring reset
-is low. Since a new exchange also needs the acknowledge low, a reset of
-either side can cut an exchange short but cannot make one appear.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 42 14 14 30
-
-   * - crossing
-     - from
-     - to
-     - handling
-   * - ``xfer_req``
-     - ``ring_clk``
-     - ``core_clk``
-     - ``viq_sync``
-   * - ``core_ack``, ``config_wanted``
-     - ``core_clk``
-     - ``ring_clk``
-     - ``viq_sync`` each
-   * - output of the ring reset synchronizer
-     - ``ring_clk``
-     - ``core_clk``
-     - ``viq_sync``
-   * - ``send_config``, ``xfer_push``, ``xfer_word``
-     - ``ring_clk``
-     - ``core_clk``
-     - loaded with the request, held until the acknowledge
-   * - ``snapshot``
-     - ``core_clk``
-     - ``ring_clk``
-     - loaded with the acknowledge, held until the next fetch
-
-Every path between the clocks is bounded to one core period (1.25 ns) with
-``set_max_delay -ignore_clock_latency`` and has no hold check. Held data
-changes on the edge that raises the request or the acknowledge, and the
-receiver samples it no earlier than two of its own edges later, so it has
-settled by then. The held fields have no reset, so a ring reset in the middle
-of a push still leaves the core side a whole configuration, whether or not it
-takes it.
-
-With the channel idle, number the ring cycles from the one in which a request
-is on ``ring_in_*``. A request that the ring side answers alone is answered
-in cycle 2. A configuration write or a status read raises ``xfer_req`` at the
-end of cycle 1. The core side acknowledges three or four core cycles later,
-inside cycle 2, and the ring side's synchronizer shows the acknowledge in
-cycle 4, so ``ring_out_valid`` is 1 in cycle 5. The core side drops its
-acknowledge as quickly, and the channel is free for the next exchange from
-cycle 7.
-
-Resets
-------
-
-The rules at the ports are in *Interface of the vector issue cluster*,
-section Resets. Inside, each reset does the following.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 33 33
-
-   * - state
-     - ``core_rst_n`` alone
-     - ``ring_rst_n`` alone
-   * - entries, pipeline, broadcast and column registers
-     - cleared
-     - kept
-   * - scoreboard
-     - every register ready
-     - kept
-   * - entry credits, outstanding issue counts
-     - ``ENTRIES``, 0
-     - kept
-   * - core side's configuration
-     - the ring registers' reset values, and ``config_wanted`` set
-     - kept
-   * - ``ISSUED_SEGMENTS`` count
-     - 0
-     - kept
-   * - core side's acknowledge
-     - cleared, and nothing taken until the core domain is out of reset
-     - dropped, and nothing taken while the synchronized ring reset is low
-   * - snapshot and issue payload
-     - kept
-     - kept
-   * - ring node's configuration
-     - kept
-     - reset values, then the readback
-   * - ring request in progress
-     - kept, and completed after the reset
-     - dropped without a response
-   * - after the release
-     - a push (for ``config_wanted`` or a waiting write) lands, and then
-       ``disp_ready`` opens
-     - the readback completes, and then waiting requests are served
-
-Both copies of the configuration reset to the same values, which makes a
-combined reset consistent. The registers behind ``disp_ready``, ``iss_valid``
-and ``ring_out_valid`` take the synchronous reset at a later edge. Each of
-these outputs is therefore ANDed with its domain's synchronizer output, which
-drops as soon as the reset is asserted, so none of them can offer a transfer
-while its domain is in reset.
-
-When ``core_rst_n`` rises, the core synchronizer releases on the second
-``core_clk`` edge and the nine reset registers on the third. Every core
-register, at the top and in the tiles, takes its first transfer at the fourth
-edge. Inputs before that can only be tags, flushes and credit returns, since
-``disp_ready`` is still 0, and all three are void after a core reset because
-every register is ready, the queues are empty and nothing is outstanding.
-Dropping them changes nothing that the ports can show.
-
-The ring node leaves reset two ``ring_clk`` edges after ``ring_rst_n`` rises,
-when its synchronizer releases, and takes a request from the next cycle on.
-That is the first ring cycle after the reset ends, in the sense of the
-interface. The request then waits for the readback. The raw reset port drives
-only the synchronizer, so no register samples it as data.
-
-Minimum reset lengths
-~~~~~~~~~~~~~~~~~~~~~
-
-A synchronizer holds its output for two edges after the release, which gives
-the registers of its domain at least two reset edges whatever the reset's
-length. What the length must cover is the other side of the handshake.
-
-A core reset must outlast the ring side's use of the snapshot. The core side
-can raise its acknowledge for a fetch on the edge before the reset, and it
-clears it on the first edge of the reset. If the ring side catches that short
-acknowledge, it reads the snapshot at the latest on its third edge after the
-assertion. The snapshot is not cleared, and the core side loads it again no
-earlier than the fourth ``core_clk`` edge after ``core_rst_n`` rises.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - ``core_rst_n`` must cover
-     - time
-   * - the ring side may read the snapshot up to its third edge after the
-       assertion
-     - 3 ring cycles, 30 ns, 24 core cycles
-   * - less the release, during which the snapshot still holds
-     - 3 core cycles
-   * - needed
-     - 21 core cycles
-   * - specified
-     - 32 core cycles (40 ns)
-
-A ring reset must clear the ring node's registers through its synchronizer,
-which holds them for two edges after the release whatever the reset's length.
-The core side drops any acknowledge within three ``core_clk`` edges of the
-assertion, once its copy of the ring reset is low. The ring side's
-synchronizer shows it low from the third ring edge of the reset, which is no
-later than the node's own release two edges after ``ring_rst_n`` rises, so the
-readback never starts on an old acknowledge.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - ``ring_rst_n`` must cover
-     - time
-   * - the synchronizer's asynchronous clear, with one edge for a late
-       assertion
-     - 2 ring cycles
-   * - an old acknowledge leaving the ring side's synchronizer
-     - within the release
-   * - needed
-     - 2 ring cycles
-   * - specified
-     - 8 ring cycles (80 ns)
-
-The specified lengths are 1.5 and 4 times what the logic needs. The core reset
-covers the ring side's three cycles while ``ring_clk`` runs at about 69 MHz or
-faster, because 32 core cycles and the 3 of the release last 43.75 ns.
-``+test=core_reset`` and ``+test=ring_reset`` apply each reset alone at these
-lengths in mid-traffic. ``+test=reset_sweep`` starts the core reset in every
-core cycle of a ring write's transfer, the ring reset in every third and both
-together in every fourth, all at these lengths and under traffic.
-
-Trial synthesis
----------------
-
-The trial synthesis ran at SS with a 1.25 ns clock, the tile on its own and
-the top with the tile as a black box. Synthesis maps the registers to the
-kit's DFFHQN flops, which the layout later swaps for scan flops. Every flop of
-that scan-capable family has only an inverted output, so about 3,200
-inverters a tile come with the flops.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 14 13 13 10 16
-
-   * - build
-     - cells
-     - registers
-     - area
-     - SLVT
-     - worst slack
-   * - tile
-     - 22,087
-     - 3,276
-     - 3,025 um2
-     - 1.0%
-     -
-   * - tile at ``ENTRIES`` 12 and 14
-     - 16,787 and 19,353
-     -
-     -
-     -
-     -
-   * - tile at ``ENTRIES`` 18 and 20
-     - 24,670 and 27,499
-     -
-     -
-     -
-     -
-   * - top, tile as a black box (commit 02dbf0d)
-     - 19,412
-     - 4,694
-     - 2,815 um2
-     -
-     -
-   * - top after commit ac02d39
-     - 19,400
-     -
-     -
-     -
-     - +58.6 ps
-
-The tile's registers match the RTL's count exactly. The port buffers, about
-2,000, come in the layout. Eight tiles and the top come to
-8 x 22,087 + 19,412 = 196,108 cells before the layout's buffers.
-
-Floorplan
----------
-
-Two rows of four tiles lie on either side of a horizontal spine. ``u_tile0`` to
-``u_tile3`` form the south row from west to east, and ``u_tile4`` to
-``u_tile7`` the north row, mirrored about the x axis so that both rows face the
-spine. The dispatch head, the scoreboard, the ring node and the load and flush
-capture sit at the west end of the spine. Each column register sits in the
-spine at its tile's inner edge. Port buffers for ``iss_*`` and ``wb_*`` sit in
-the outer channels, and the writeback tags cross their tile to the spine on
-M7.
-
-Tile outline
-~~~~~~~~~~~~
-
-Before the RTL was written we counted the tile's cells by unit at
-``ENTRIES`` 16 and priced them with ASAP7 cells that the flow may use (no
-fractional drives). Flops are priced after the scan swap.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 46 12 24 18
-
-   * - group
-     - cells
-     - area basis
-     - um2
-   * - flops (entries 2,832, age matrix 120, issue register 144, tag, flush,
-       credit and reset registers 113)
-     - 3,209
-     - SDFHx1, 0.365 um2
-     - 1,170
-   * - tag compare XNORs (16 entries, 4 operands, 11 tags, 7 bits)
-     - 4,928
-     - XNOR2x2, 0.160 um2
-     - 790
-   * - size masks and reduction of the compares
-     - 2,464
-     - 0.11 um2 average
-     - 271
-   * - ready-bit set and update
-     - 2,000
-     - 0.11 um2 average
-     - 220
-   * - write-port select into the entries
-     - 2,832
-     - AO22x1, 0.131 um2
-     - 372
-   * - select (ready lookup, request, flush compare, age matrix, counters)
-     - 1,600
-     - 0.11 um2 average
-     - 176
-   * - issue payload multiplexer
-     - 1,430
-     - 0.11 um2 average
-     - 157
-   * - free-entry pick, credits, tag decode, local tag
-     - 396
-     - 0.11 um2 average
-     - 44
-   * - clock gates
-     - 18
-     - ICGx1, 0.262 um2
-     - 5
-   * - buffers, 10% of the above
-     - 1,888
-     - BUFx2, 0.073 um2
-     - 138
-   * - count
-     - 20,765
-     -
-     - 3,342
-
-The count leaves out hold buffers at the fast corner, repair on the loop and
-whatever a first count misses. We size the tile for the estimate of 24,000
-instances by scaling the logic (not the flops) by 1.18.
-
-The RTL has 182 flops an entry rather than 177, because each entry also keeps
-the ready flag and the local tag of its current segment, and the tile's other
-registers come to 100. That makes 3,276 flops and 17 clock gates a tile. The
-trial synthesis gives 22,087 cells. About 3,200 of them are inverters on the
-flops' outputs, which the count did not include, and the remaining 18,900 are
-9% under the count's 20,765. The tile layout places 24,709 instances and
-finishes with 26,322 (release run).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - tile at ``ENTRIES`` 16
-     - estimate
-     - measured
-   * - instances after synthesis
-     - 24,000
-     - 22,087 (trial synthesis)
-   * - cell area, flops priced as scan flops
-     - 3,742 um2
-     - 3,609 um2 (tile layout)
-   * - tap cells (4 a row, 316 rows)
-     - 37 um2
-     -
-   * - core area for 52%
-     - 7,267 um2 (85.2 um square)
-     - 7,078 um2, 84.024 by 84.24 um (tile layout)
-   * - outline, width on the 0.432 um grid and height in 0.27 um rows
-     - 85.54 by 85.32 um
-     - 85.104 by 85.32 um (tile layout)
-   * - placed utilization
-     - 51.8%
-     - 51.4% (tile layout)
-
-The first cut follows from the estimated cell area as the square root of
-area / 0.52, rounded up to the grids. The layout sizes the tile for 52%
-utilization once the clock tree and hold buffers are in, which gives an
-outline of 85.104 by 85.32 um (7,261 um2) around a core of 84.024 by 84.24 um.
-The placed tile reached 51.4%, 0.6 points short of the 52% target.
-The 0.432 um grid is a multiple of
-both the site width (0.054 um) and the M5 pitch (0.048 um), so the tile's M5
-pins fall on the top's own tracks. Note that synthesis reports flops before
-the scan swap, and SDFHx1 is 0.073 um2 larger than DFFHQNx1, which is 239 um2
-a tile.
-
-Size of the top
-~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - group
-     - estimate
-     - measured
-   * - flops in the RTL: capture 596, broadcast 711, scoreboard 128, tag and
-       flush capture 90, credits and steering 55, columns 2,832 (with their
-       reset registers), reset synchronizers and the west-end reset register
-       5, ring node 140 on ``ring_clk`` and 132 on its core side
-     - 4,689
-     - 4,694 (trial synthesis)
-   * - scoreboard block reads, D1 bypass compares, same-group checks, set and
-       clear
-     - 7,400
-     -
-   * - column selects (16 write ports of 173 bits, one of four slots)
-     - 7,000
-     -
-   * - steering, credits, ``disp_ready``, D1 flush compare
-     - 600
-     -
-   * - ring node and handshake
-     - 800
-     -
-   * - synthesized logic, the five rows above with the 24 clock gates
-     - 20,500
-     - 19,412 (trial synthesis), 19,396 routed
-   * - port buffers, one for each of the 2,016 signal ports
-     - 2,020
-     - 1,971
-   * - repeaters on about 970 spine wires and the broadcast fanout, and
-       timing repair
-     - 3,800
-     - 5,200
-   * - clock branches
-     - 280
-     - 502
-   * - scan enable tree
-     -
-     - 431
-   * - hold buffers, 5%
-     - 1,300
-     - 1,295
-   * - total
-     - 28,000
-     - 28,795 and the 8 tiles
-
-Measured figures are those of the routed cluster of commit 282f6d7, counted
-by kind with ``tests/instance_kinds.tcl`` (``runs/top_instances.rst``).
-
-The top was estimated at about 28,000 instances, close to the ceiling of
-30,000 in the specification's limits. The column selects and the scoreboard
-make up half of it. The trial synthesis confirms the part that synthesis
-builds, and the west end of the spine is sized for the whole count. The cluster
-was then expected to hold about 8 x 24,000 + 28,000 = 220,000 instances.
-
-The routed top holds 28,803 instances with its eight tiles, under the ceiling.
-The repeaters take 1,400 more than estimated, since the dispatch and
-scoreboard logic drives long wires along the spine, and the clock branches
-hold the delay cells that bring the top's registers to the tiles' insertion.
-Over both levels the layout holds 8 x 26,322 + 28,795 = 239,371 instances
-(flat timing), 16% more than the target of about 207,000.
-
-Die outline
-~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - item
-     - first cut
-     - measured
-   * - tile outline
-     - 85.54 by 85.32 um
-     - 85.104 by 85.32 um (tile layout)
-   * - channels between tiles and along the outer and west edges
-     - 8.2 um (x) and 8.1 um (y), 8 um snapped to the grids
-     - 8.208 um (x) and 8.1 um (y) (cluster layout)
-   * - spine height
-     - 48.06 um
-     - 48.06 um (cluster layout)
-   * - die width: 4 tiles and 5 channels
-     - 383.2 um
-     - 381.456 um (cluster layout)
-   * - die height: 2 tiles, spine and 2 outer channels
-     - 234.9 um
-     - 234.9 um (cluster layout)
-
-With the tile sized for 52% utilization at 85.104 by 85.32 um, the die comes
-to 381.456 by 234.9 um (89,604 um2) around a core of 379.296 by 233.82 um.
-That is 1.744 um narrower than the first cut and as tall. Every plain channel
-stays under the 12 um limit. The spine is not a plain channel, because it
-holds the top's logic.
-
-Spine height
-~~~~~~~~~~~~
-
-The spine carries every long horizontal wire of the top, and all west-edge
-pins but ``core_clk`` lie within its height. Horizontal layers in the spine
-are M4 (48 nm pitch) and M6 (64 nm). M2 is left to the cells' own wiring. We
-count 60% of M4 for long wires, since the spine's logic routes on it, and 85%
-of M6, where the power straps take the rest.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - long wires across the west end of the spine
-     - wires
-     - height
-   * - four broadcast slots, 148 micro-op bits and 25 ready bits each
-     - 692
-     -
-   * - steering selects, valid and slot for 16 write ports
-     - 48
-     -
-   * - ten tags, valid and 7 bits
-     - 80
-     -
-   * - flush, ``cfg_credits``, tile reset, ``scan_en``
-     - 44
-     -
-   * - ``free_count`` from the eight columns
-     - 40
-     -
-   * - 32 tile scan chains in and out
-     - 64
-     -
-   * - total at 25.8 usable tracks an um
-     - 968
-     - 37.5 um
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - west-edge pins in the spine's height
-     - pins
-     - height
-   * - ``disp_valid``, ``disp_uop``, ``disp_ready``
-     - 600
-     -
-   * - ``ld_*``, ``flush_*``
-     - 26
-     -
-   * - ring ports
-     - 86
-     -
-   * - ``ring_clk``, resets, ``scan_en``, ``test_mode``, ``scan_in``,
-       ``scan_out``
-     - 79
-     -
-   * - total on M4 and M6 at every second track (18.2 an um)
-     - 791
-     - 43.5 um
-
-The pins set the height. A 48 um spine leaves 4.5 um for the corner keep-outs
-and for spreading the pins, and the long wires use 78% of their usable
-tracks.
-
-Pins by edge
-~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 48 10 20
-
-   * - cluster edge
-     - ports
-     - pins
-     - layers
-   * - west
-     - dispatch, load tags, flush, ring, clocks, resets, test
-     - 792
-     - M4, M6
-   * - south
-     - for each of tiles 0 to 3, along its outer edge: ``wb_valid``,
-       ``wb_preg`` (8) and ``iss_valid``, ``iss_payload``, ``iss_credit``
-       (145)
-     - 612
-     - M5
-   * - north
-     - the same for tiles 4 to 7
-     - 612
-     - M5
-   * - east
-     - none
-     - 0
-     -
-
-``core_clk`` is on the west edge at its south end, beside the southwest
-corner. On the north and south edges each tile's 153 pins take 9% of the M5
-tracks along its 85.5 um.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 48 10 20
-
-   * - tile edge
-     - ports
-     - pins
-     - layers
-   * - inner, facing the spine
-     - ``core_clk``, ``core_rst_n``, ``wr0_*``, ``wr1_*`` (348), ``tag_*``
-       (80), ``flush_*``, ``free_count``, ``cfg_credits``, ``scan_en``,
-       ``scan_in``, ``scan_out``
-     - 458
-     - M5
-   * - outer
-     - ``iss_valid``, ``iss_payload``, ``iss_credit``
-     - 145
-     - M5
-   * - east and west
-     - none
-     - 0
-     -
-
-At every second M5 track an 85.5 um edge offers 891 places, and the inner
-edge is 51% full. ``core_clk`` sits at the middle of the inner edge, under its
-column tap. The tile's supply pins are its M6 straps.
-
-Clocking
---------
-
-``core_clk`` enters at the southwest corner. A trunk runs up the west channel
-on M7 to the spine, east along the spine on M6 to its midpoint, and from there
-as an H-tree to four column taps at the middles of the tiles' inner edges.
-Each tap drives the clock pins of its two tiles. Clock nets use double width
-and double spacing. We estimate the tree at SS from BUFx12f stages about 100 um
-apart on double-width wire, about 33 ps of cell and 8 ps of wire a stage, or
-0.41 ps an um.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 46 18 18 18
-
-   * - segment
-     - length
-     - estimate
-     - measured
-   * - port buffer at the corner
-     -
-     - 25 ps
-     -
-   * - trunk up the west channel (M7)
-     - 113 um
-     - 46 ps
-     -
-   * - trunk along the spine to its midpoint (M6)
-     - 188 um
-     - 77 ps
-     -
-   * - H-tree to the four column taps
-     - 141 um
-     - 58 ps
-     -
-   * - tap to the two tiles' clock pins
-     - 24 um
-     - 20 ps
-     -
-   * - port to tile pin
-     - 466 um
-     - 226 ps
-     -
-   * - inside the tile (pin buffer, three levels, clock gate)
-     -
-     - 160 ps
-     - 143 ps (tile layout)
-   * - insertion at a tile register, limit 595 ps
-     -
-     - 386 ps
-     - 527 ps at SS, 327 ps at FF (flat timing)
-
-The estimate leaves 209 ps of the insertion limit for the derate and for what
-it misses. The flat timing measured 141 ps more than the estimate, which
-leaves 68 ps. The tile's own tree takes 143 ps, less than its estimate, so the
-excess lies in the top's tree.
-Every top register, at the west end and in the columns, hangs
-on a branch delayed to the tiles' internal insertion, with one arrival target
-for all of them. A west-end register is about 120 um from the root and its
-branch gets about 310 ps of delay buffers. A column register gets about 170
-ps. The delay branches use the same buffers and layers as the trunk, so the
-match holds at the fast corner too. Without it, top-to-tile transfers in D2
-and D3 would see about 100 ps of systematic skew, and the port registers would
-fall outside sign-off's window of 62.5 ps (5% of the period) around the mean
-arrival. Sign-off of the cluster puts the mean arrival at the top registers at
-475 ps (SS), with 48 ps of skew among them and 23 ps among the port registers
-(cluster layout).
-
-We take skew as the spread of clock arrival over every register of both
-levels at one corner, without the OCV derate, which the slack already carries.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - skew contribution
-     - budget
-     - measured
-   * - inside a tile
-     - 35 ps
-     - 23 ps (tile layout)
-   * - between the four column taps
-     - 10 ps
-     -
-   * - top registers against the tiles' mean arrival
-     - 25 ps
-     -
-   * - total, limit 100 ps
-     - 70 ps
-     - 79 ps at SS, 46 ps at FF (flat timing)
-
-The total skew of 79 ps at SS exceeds its budget of 70 ps, and it is within
-the limit of 100 ps.
-
-Port budgets
-------------
-
-The cluster's budgets are the specification's limits. A budget counts from the
-mean clock arrival at the port registers, and what is left inside is the period
-less the budget and the 38 ps setup uncertainty.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 10 14 14 34
-
-   * - ports
-     - dir
-     - outside
-     - inside
-     - path inside
-   * - ``disp_valid``, ``disp_uop``
-     - in
-     - 500 ps
-     - 712 ps
-     - to the capture registers at the west end
-   * - ``disp_ready``
-     - out
-     - 500 ps
-     - 712 ps
-     - from its register and the reset gate
-   * - ``ld_*``
-     - in
-     - 625 ps
-     - 587 ps
-     - to the capture registers at the west end
-   * - ``wb_*``
-     - in
-     - 625 ps
-     - 587 ps
-     - port buffer, about 95 um across the tile on M7, capture register in
-       the spine
-   * - ``flush_*``
-     - in
-     - 560 ps
-     - 652 ps
-     - to the capture register at the west end
-   * - ``iss_valid``, ``iss_payload``
-     - out
-     - 625 ps
-     - 587 ps
-     - tile's issue register, tile pin, port buffer
-   * - ``iss_credit``
-     - in
-     - 625 ps
-     - 587 ps
-     - port buffer, tile pin, tile's credit register
-   * - ring ports
-     - in, out
-     - 4 ns
-     - 5.96 ns
-     - ring node at the west end
-
-The tile's budgets follow from where each of its ports is driven or read at
-the top. We estimate a top register's clock-to-output at 85 ps (SDFHx1 at SS)
-and buffered spine wire at 0.75 ps an um. The margin covers the top's wire and
-buffers beyond the estimate.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 28 18 10 12 12
-
-   * - tile ports
-     - at the top
-     - top's share
-     - margin
-     - tile delay
-     - left inside
-   * - ``wr0_*``, ``wr1_*``, ``core_rst_n``
-     - column register, under 30 um away
-     - 85 + 45 = 130 ps
-     - 170 ps
-     - in 300 ps
-     - 912 ps
-   * - ``tag_*``, ``flush_*``, ``cfg_credits``
-     - capture registers and configuration copy, up to 360 um along the spine
-     - 85 + 270 + 30 = 385 ps
-     - 65 ps
-     - in 450 ps
-     - 762 ps
-   * - ``free_count``, ``scan_out``
-     - column register
-     - 30 + 45 = 75 ps
-     - 225 ps
-     - out 300 ps
-     - 912 ps
-   * - ``iss_valid``, ``iss_payload``
-     - port buffer, then 625 ps outside
-     - 625 + 50 = 675 ps
-     - 50 ps
-     - out 725 ps
-     - 487 ps
-   * - ``iss_credit``
-     - 625 ps outside, then port buffer
-     - 625 + 75 = 700 ps
-     - 50 ps
-     - in 750 ps
-     - 462 ps
-
-The tile registers ``tag_*`` and ``flush_*`` at its pins and takes
-``cfg_credits`` through one 4-bit compare into its credit check register, so
-its own part of these paths is short whatever their budget. The flat timing
-script holds the tile's issue and credit registers to the same window around
-the mean arrival as the top's port registers. In shift mode every port of
-either level gets 4 ns, 40% of the shift period. Minimum delays are 0 at both
-levels.
-
-In the cluster layout, setup meets with +121, +253 and +325 ps at SS, TT and
-FF (``func``), and the flat timing gives +119 ps at SS. Hold at FF missed by
-5.4 ps on 12 writeback tag inputs in the cluster layout, and the flat timing
-missed hold by 7.0 ps at SS and 8.9 ps at FF on the input ports into the
-``u_wakeup`` tag registers. Between registers hold meets with +5.6 ps. The
-last hold repair of the layout now keeps 20 ps in hand (commit 8bc63af). The
-tile alone meets hold at FF with +5.5 ps and shift setup with +5.2 ns.
-
 Loop timing and SLVT
 --------------------
 
