@@ -37,14 +37,14 @@ bench:
 	exit $$status
 
 # Continuous integration: lock, design, bench, mutants and coverage at both levels; the tile through
-# placement with its floorplan check, equivalence of the placed netlist with the RTL, and
-# the early constraint checks of both levels
+# placement with its floorplan check, equivalence of the placed netlist with the RTL,
+# the early constraint checks of both levels, and the documents
 CI_OUT ?= $(BUILD)/ci
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: ci ci-function ci-tile ci-early
+.PHONY: ci ci-function ci-tile ci-early docs
 
-ci: ci-function ci-tile ci-early
+ci: ci-function ci-tile ci-early docs
 	@echo "ci: every step passed"
 
 ci-function:
@@ -64,6 +64,12 @@ ci-early:
 	+$(call level,viq_cluster) synth
 	signoff run signoff/viq_tile.toml --early $(BUILD)/viq_tile/place/viq_tile.def --out $(CI_OUT)/viq_tile.early
 	signoff run signoff/viq_cluster.toml --early $(BUILD)/viq_cluster/synth/viq_cluster.v --out $(CI_OUT)/viq_cluster.early
+
+# Debian's python3-docutils serves the system Python, which need not be the python3 on PATH.
+DOC_PYTHON ?= $(shell python3 -c 'import docutils' 2>/dev/null && echo python3 || echo /usr/bin/python3)
+
+docs:
+	$(DOC_PYTHON) tests/doc_check.py
 
 # Sign-off of both levels from a clean checkout: each level to GDS, the sign-off command,
 # and the project's own checks. Every step runs; the target fails if any of them failed.
