@@ -3,7 +3,11 @@
 
 set def_file [expr {[info exists ::env(TILE_DEF)] ? $::env(TILE_DEF) : "build/viq_tile/place/viq_tile.def"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
-set utilization_tolerance 3.0
+# The outline was sized on the 0.432 by 0.54 um grid for 52% with the tree and
+# hold buffers in, so a routed tile must land within half a point. A placed
+# tile lacks both and may sit up to 3 points below.
+set utilization_tolerance 0.5
+set placed_allowance 3.0
 set corner_keepout 2.0
 set clock_offset_limit 0.5
 set chain_spread_limit 0.02
@@ -89,8 +93,16 @@ foreach inst [$block getInsts] {
   }
 }
 set target [dict get $config CORE_UTILIZATION]
-verdict utilization [expr {abs($utilization - $target) <= $utilization_tolerance}] \
-  [format "%.1f%% against %s%% +- %.0f" $utilization $target $utilization_tolerance]
+set stage [file tail [file dirname $def_file]]
+if {$stage eq "place"} {
+  verdict utilization [expr {$utilization <= $target && $utilization >= $target - $placed_allowance}] \
+    [format "%.2f%% placed, against %s%% less up to %.1f for the tree and hold buffers" $utilization $target $placed_allowance]
+} elseif {$stage in {eco final}} {
+  verdict utilization [expr {abs($utilization - $target) <= $utilization_tolerance}] \
+    [format "%.2f%% routed, against %s%% +- %.1f" $utilization $target $utilization_tolerance]
+} else {
+  verdict utilization 0 "no utilization target for a layout of stage '$stage'"
+}
 verdict core_margin [expr {$outside == 0}] "$outside cells outside the core"
 verdict supplies [expr {$unsupplied == 0}] "$unsupplied supply pins of cells on no net"
 
