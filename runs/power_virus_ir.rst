@@ -195,7 +195,11 @@ scale of its before map::
     --step 2 --label u_tile --scale-mv 3.3 -o runs/images/ir_cluster_before.png
 
 The script needs matplotlib (``pip install matplotlib``), which CI does not
-install.
+install. The first title lines of ``ir_tile_before``, ``ir_tile_after`` and
+``ir_cluster_after`` named the commits on which those runs were made, which
+did not become part of the history. They were rewritten with
+``flow/lib/retitle_map.py`` to the commits of the table above that hold the
+same change, since the runs' folders no longer exist to redraw from.
 
 Timing after the fixes
 ----------------------
