@@ -24,8 +24,7 @@ global_route -end_incremental
 check_placement
 
 # Fill, decap first, ahead of the wires, to which decap cells placed later could
-# come too close. Both flavours are needed, since a gap takes its neighbours' implant.
-set fill_cells {DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+# come too close
 filler_placement $fill_cells
 global_connect
 
@@ -33,17 +32,5 @@ global_connect
 detailed_route -output_drc $::env(STAGE_OUT)/route_drc.rpt \
   -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
-# Hold and limits on extracted wires
-# A round aims 3 ps clear of the limit. Registers behind input ports keep
-# 3 ps more, by a larger hold uncertainty at their clock pins in this session
-# only. Their launch counts from a reference register that sign-off picks per
-# mode and corner, and shift mode read these ends 2.7 ps worse than this
-# functional session.
-set port_ends [get_fanout -from [all_inputs -no_clocks] -endpoints_only]
-set port_registers [get_cells -of_objects $port_ends]
-set_clock_uncertainty -hold 11 [get_pins -of_objects $port_registers -filter "name == CLK"]
-repair_routed 0.0 3 $fill_cells
-
 report_stage route
-
 write_stage

@@ -1,7 +1,6 @@
 # Tile clock tree and timing repair at both corners
 
-source flow/lib/stage.tcl
-source flow/lib/report.tcl
+source flow/viq_tile/setup.tcl
 read_stage
 
 # Clock tree

@@ -1,7 +1,6 @@
 # Tile final stage: fill, checks, layout and netlist for hand-off
 
-source flow/lib/stage.tcl
-source flow/lib/report.tcl
+source flow/viq_tile/setup.tcl
 set ::clock_tree_built 1
 read_stage
 

@@ -1,6 +1,6 @@
 # Tile floorplan: die, rows, taps, pins, power grid and scan flops
 
-source flow/lib/stage.tcl
+source flow/viq_tile/setup.tcl
 source flow/lib/pins.tcl
 source flow/lib/scan.tcl
 

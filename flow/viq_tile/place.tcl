@@ -1,8 +1,7 @@
 # Tile placement: scan chains by location, timing-driven placement, repair
 
-source flow/lib/stage.tcl
+source flow/viq_tile/setup.tcl
 source flow/lib/scan.tcl
-source flow/lib/report.tcl
 read_stage
 
 set density 0.65

@@ -1,7 +1,6 @@
 # Tile routing: global route, repair on its wires, detailed route
 
-source flow/lib/stage.tcl
-source flow/lib/report.tcl
+source flow/viq_tile/setup.tcl
 set ::clock_tree_built 1
 read_stage
 
@@ -30,10 +29,5 @@ detailed_route -output_drc $::env(STAGE_OUT)/route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 check_antennas
 
-# Hold and limits on extracted wires
-# The tile keeps 5 ps of hold at every end, which flat timing of the cluster
-# may read a few picoseconds worse, and a round aims 3 ps beyond it.
-repair_routed 5.0 8 {}
-check_antennas
 report_stage route
 write_stage

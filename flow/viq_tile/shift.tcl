@@ -1,4 +1,4 @@
 # Tile shift-mode pass
 
-source flow/lib/stage.tcl
+source flow/viq_tile/setup.tcl
 source flow/lib/shift.tcl

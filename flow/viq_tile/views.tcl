@@ -9,7 +9,7 @@ read_db $::env(STAGE_IN)/$::env(LEVEL).odb
 
 # Parasitics of the routed tile, as its last stage extracted them. Views of a placed tile,
 # which the early checks use, take estimated wires instead.
-if {[file tail $::env(STAGE_IN)] in {route final}} {
+if {[file tail $::env(STAGE_IN)] in {eco final}} {
   read_spef $::env(STAGE_IN)/$::env(LEVEL).spef
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
