@@ -8,9 +8,10 @@
 #   EQCHECK_STAGE  stage whose netlist eqcheck proves against the RTL (place; synth also serves)
 #   VIEWS_STAGE    stage whose database the tile's views are written from (final; CI takes place)
 #
-# Stages: synth, floorplan, place, cts, shift, route, final; views (tile); equiv.
+# Stages: synth, floorplan, place, cts, shift, route, eco, final; views (tile); equiv.
 # The shift stage repairs in scan shift mode behind the clock tree; the final stage also
-# reports shift-mode timing on the extracted wires (final/shift.rpt).
+# reports shift-mode timing on the extracted wires (final/shift.rpt). The route stage ends
+# after detailed routing; every later change to the routed database is a step of eco.
 # A layout stage runs as `laypnr -exit flow/LEVEL/STAGE.tcl` from the project root with:
 #   LEVEL, STAGE        the level and the stage
 #   STAGE_IN            folder of the previous stage, holding LEVEL.odb and LEVEL.def
@@ -47,7 +48,7 @@ PIN := $(if $(CPUS),taskset -c $(CPUS))
 BUILD_DIR := $(BUILD)/$(LEVEL)
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan place cts shift route final views equiv tile-views gds
+.PHONY: FORCE synth floorplan place cts shift route eco final views equiv tile-views gds
 
 # Platform
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -111,18 +112,19 @@ $(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.md5
 	@cat $(BUILD_DIR)/synth/summary.rpt
 
 # Layout stages
-STAGES := floorplan place cts shift route final
+STAGES := floorplan place cts shift route eco final
 previous.floorplan := synth
 previous.place := floorplan
 previous.cts := place
 previous.shift := cts
 previous.route := shift
-previous.final := route
+previous.eco := route
+previous.final := eco
 database.synth := $(SYNTH_NETLIST)
 $(foreach stage,$(STAGES),$(eval database.$(stage) := $(BUILD_DIR)/$(stage)/$(LEVEL).odb))
 
 # Scripts that a stage may source: the shared library and the level's own files beside the stages
-stage_scripts := $(foreach name,$(STAGES) eco views,flow/$(LEVEL)/$(name).tcl)
+stage_scripts := $(foreach name,$(STAGES) views,flow/$(LEVEL)/$(name).tcl)
 helper_scripts := $(filter-out $(stage_scripts),$(wildcard flow/lib/*.tcl flow/$(LEVEL)/*.tcl))
 level_inputs.viq_tile :=
 level_inputs.viq_cluster := $(tile_view_files)
