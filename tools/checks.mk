@@ -106,3 +106,49 @@ instances-cluster: $(BUILD)/viq_cluster/final/viq_cluster.odb
 	@LAYOUT=$< INSTANCE_LIMIT=$(TOP_INSTANCE_LIMIT) laypnr -exit tests/instance_kinds.tcl \
 	  > $(BUILD)/viq_cluster/checks/instances.log 2>&1; status=$$?; \
 	  grep -v '^read\|^\[\|generated-by' $(BUILD)/viq_cluster/checks/instances.log; exit $$status
+
+# Tile's timing model against flat timing at the tile's ports, one sta session a view,
+# mode and corner. The flat session reads the constraints as the model session wrote them.
+# Run alone or with -j 2 at CHECKS_THREADS=2 to stay on four cores.
+checks_corner_lib.typical := TT
+checks_pin := $(if $(CPUS),taskset -c $(CPUS))
+model_accuracy := $(BUILD)/viq_cluster/checks/model_accuracy
+model_accuracy_corners := slow typical fast
+model_accuracy_modes := func shift
+model_accuracy_inputs := tests/model_accuracy.tcl $(BUILD)/viq_cluster/final/viq_cluster.v \
+  $(BUILD)/viq_cluster/final/viq_cluster.spef
+
+# $(call model_accuracy_run,VIEW,MODE,CORNER,LIB_FILES,NETLISTS,BLOCK_SPEF,SDC_FILE)
+define model_accuracy_run
+	@mkdir -p $(model_accuracy)
+	@echo "sta tests/model_accuracy.tcl > $(model_accuracy)/$(1)_$(2)_$(3).log"
+	@VIEW=$(1) MODE=$(2) CORNER=$(3) LEVEL=viq_cluster BLOCK=viq_tile LIB_FILES="$(4)" NETLISTS="$(5)" \
+	  SPEF_FILE=$(BUILD)/viq_cluster/final/viq_cluster.spef BLOCK_SPEF="$(6)" SDC_FILE=$(7) \
+	  SDC_OUT=$(model_accuracy)/model_$(2)_$(3).sdc OUT=$(model_accuracy)/$(1)_$(2)_$(3).txt \
+	  $(checks_pin) sta -no_splash -threads $(CHECKS_THREADS) -exit tests/model_accuracy.tcl \
+	  > $(model_accuracy)/$(1)_$(2)_$(3).log 2>&1 \
+	  || { grep -v '^Warning' $(model_accuracy)/$(1)_$(2)_$(3).log | tail -20; exit 1; }
+endef
+
+# $(call model_accuracy_sessions,MODE,CORNER)
+define model_accuracy_sessions
+$(model_accuracy)/model_$(1)_$(2).txt: $(model_accuracy_inputs) flow/viq_cluster/$(1).sdc \
+  $(BUILD)/viq_tile/views/viq_tile_$(2).lib
+	$$(call model_accuracy_run,model,$(1),$(2),\
+	  $(call checks_libs,viq_cluster,$(checks_corner_lib.$(2))) $(BUILD)/viq_tile/views/viq_tile_$(2).lib,\
+	  $(BUILD)/viq_cluster/final/viq_cluster.v,,flow/viq_cluster/$(1).sdc)
+
+$(model_accuracy)/flat_$(1)_$(2).txt: $(model_accuracy)/model_$(1)_$(2).txt $(model_accuracy_inputs) \
+  $(checks_tile).v $(checks_tile).spef
+	$$(call model_accuracy_run,flat,$(1),$(2),$(call checks_libs,viq_cluster,$(checks_corner_lib.$(2))),\
+	  $(checks_netlists.viq_cluster),$(checks_tile).spef,$(model_accuracy)/model_$(1)_$(2).sdc)
+endef
+
+$(foreach mode,$(model_accuracy_modes),$(foreach corner,$(model_accuracy_corners),\
+  $(eval $(call model_accuracy_sessions,$(mode),$(corner)))))
+
+.PHONY: model-accuracy
+model-accuracy: $(foreach view,model flat,$(foreach mode,$(model_accuracy_modes),\
+  $(model_accuracy_corners:%=$(model_accuracy)/$(view)_$(mode)_%.txt))) tests/model_accuracy.py
+	@python3 tests/model_accuracy.py $(model_accuracy) > $(model_accuracy)/model_accuracy.rpt; \
+	  status=$$?; cat $(model_accuracy)/model_accuracy.rpt; exit $$status
