@@ -11,13 +11,15 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/${level}_$corner.spef
 read_spef $out/${level}_$corner.spef
 
-# Drivers and derates are left out of the model. A driver on the clock port
-# would count into every arc, and the top applies its own derates to the block.
+# Drivers are left out of the model, since a driver on the clock port would count
+# into every arc. The derates stay: they go into the setup and hold checks, which hold
+# the block's own clock tree and first stages, while the clock-to-output arcs are
+# written underated for the chip to derate (runs/model_accuracy.rst).
 set input [open $::env(SDC_FILE)]
 set model_sdc $::env(WORK_DIR)/model_$corner.sdc
 set output [open $model_sdc w]
 while {[gets $input line] >= 0} {
-  if {![regexp {^set_(driving_cell|timing_derate)\s} $line]} {
+  if {![regexp {^set_driving_cell\s} $line]} {
     puts $output $line
   }
 }
