@@ -366,12 +366,17 @@ misses at the top. A model holds setup and hold checks at every input against
 pulse width, and pin capacitances. The cluster's models take the tiles'
 arcs from the tile's own models of the same corner.
 
+The setup, hold, period and pulse-width checks carry sign-off's derates of
+5% (0.95 early, 1.05 late). Each of these checks holds the block's own clock
+tree and first stages, which the chip's derates cannot reach, because a timer
+derates delays and not checks. The insertion and the clock-to-output arcs are
+written underated, and the chip's derates apply to the clock-to-output arcs as
+to any cell delay.
+
 The models leave out:
 
 - input drivers, since a driver on the clock port would count into every arc;
   the chip's own drivers count at the top,
-- the on-chip variation derates (5% in sign-off), which the chip applies
-  itself,
 - the scan shift mode: ``scan_en`` and ``test_mode`` are held at 0, and have
   no arcs,
 - exceptions with ``-to``, the bounds of the clock crossings inside the
@@ -382,6 +387,41 @@ The models leave out:
 Every figure read from a model is an estimate. Flat timing with the netlists
 and parasitics of both levels, as the project's own check does, is the
 reference.
+
+The tile's models were compared with flat timing on every path across a
+tile's boundary inside the cluster, by port group, in both modes and at each
+corner (*Accuracy of the tile's timing model*, ``runs/model_accuracy.rst``,
+section *Results*, run of commit fc11248 on the release layouts). The worst
+remaining optimism, model slack minus flat slack, is below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+   * - SS
+     - 1.0 ps (``tag_*``)
+     - 2.1 ps (``scan_in``)
+   * - TT
+     - 1.3 ps (``scan_en``)
+     - 1.9 ps (``scan_in``)
+   * - FF
+     - 1.5 ps (``scan_in``)
+     - 2.3 ps (``scan_out``)
+
+It comes from the tile's side of each boundary net, which the model holds as a
+pin capacitance. An integrator must therefore keep 2 ps of setup and 3 ps of
+hold, the worst difference rounded up, beyond what a model gives on every path
+that starts or ends at a tile's port, at every corner. The cluster's models
+take the tiles' arcs, so the same margins apply at the cluster's ports whose
+paths reach a tile directly: ``scan_in`` and ``scan_out`` of chains 0 to 31,
+``iss_credit``, ``iss_valid`` and ``iss_payload``. On some groups a model
+is pessimistic instead, by up to 15 ps on ``wr0_*`` hold at SS (same record,
+section *What remains*). Models
+written before commit 5e32442, those of release 1.0 among them, left the
+derates out of the checks and read setup up to 41 ps and hold up to 15 ps
+better than flat timing.
 
 Netlist and chains
 ~~~~~~~~~~~~~~~~~~
