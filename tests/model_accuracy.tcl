@@ -35,8 +35,8 @@ foreach cell [get_cells *] {
 if {![llength $copies]} {
   fail "no instance of $block"
 }
-foreach copy $copies {
-  if {$::env(BLOCK_SPEF) ne ""} {
+if {$::env(BLOCK_SPEF) ne ""} {
+  foreach copy $copies {
     read_spef -path $copy $::env(BLOCK_SPEF)
   }
 }
