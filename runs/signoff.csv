@@ -6,19 +6,19 @@ viq_cluster,bench_sustained_segments_per_cycle,8
 viq_cluster,bench_virus_end_ns,13273
 viq_cluster,bench_virus_start_ns,773
 viq_cluster,bench_wakeup_select_cycles,1
-viq_cluster,cell_area_um2,4084.48
+viq_cluster,cell_area_um2,4091.79
 viq_cluster,core_area_um2,88687
 viq_cluster,die_area_um2,89604
 viq_cluster,excepted_endpoints,1215
 viq_cluster,exceptions,16
-viq_cluster,hold_slack_ns,0.003037
+viq_cluster,hold_slack_ns,0.00814
 viq_cluster,max_delays_ns,6.5
 viq_cluster,period_ns,1.25
-viq_cluster,power_mw,35.164
-viq_cluster,setup_slack_ns,0.082537
+viq_cluster,power_mw,35.1452
+viq_cluster,setup_slack_ns,0.080893
 viq_cluster,synth_cells,19400
 viq_cluster,timed_endpoints,28462
-viq_cluster,wire_length_um,629460
+viq_cluster,wire_length_um,628673
 viq_tile,bench_cross_tile_wakeup_cycles,3
 viq_tile,bench_dispatch_to_issue_cycles,5
 viq_tile,bench_group_drain_cycles,8
