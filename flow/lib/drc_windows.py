@@ -1,0 +1,112 @@
+#!/usr/bin/env python3
+"""Windows that sign-off's drc check ran the deck on, by draw, and their union.
+
+Run with a Python that has the klayout module:
+    python3 flow/lib/drc_windows.py [--blocks DEF WIDTH HEIGHT] build/signoff/RUN1 build/signoff/RUN2 ...
+With --blocks, windows whose centre lies in a placed viq_tile of the DEF are
+counted apart, since the tile's own runs check that layout.
+"""
+
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+# A window's clip carries a halo, and some straps run through it die-wide, so
+# the window is taken from the layers whose extent is about a window's size.
+MIN_SHAPES = 100
+BOUNDARY = (235, 0)
+WINDOW_UM = 10.0
+
+
+def window_box(path):
+    layout = db.Layout()
+    layout.read(str(path))
+    top = layout.top_cell()
+    die = None
+    box = None
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        region = db.Region(top.begin_shapes_rec(index))
+        if region.is_empty():
+            continue
+        extent = region.bbox().to_dtype(layout.dbu)
+        if (info.layer, info.datatype) == BOUNDARY:
+            die = extent
+        elif region.count() >= MIN_SHAPES and max(extent.width(), extent.height()) <= 1.5 * WINDOW_UM:
+            box = extent if box is None else box + extent
+    if die is None or box is None or box.empty():
+        raise SystemExit(f"{path}: no boundary or no clipped layers")
+    return die, box
+
+
+def block_boxes(def_file, width, height):
+    boxes = []
+    for line in Path(def_file).read_text().splitlines():
+        found = re.match(r"\s*- (\S+) viq_tile \+ (?:FIXED|PLACED) \( (\d+) (\d+) \)", line)
+        if found:
+            x, y = int(found[2]) / 1000, int(found[3]) / 1000
+            boxes.append((x, y, x + width, y + height))
+    if not boxes:
+        raise SystemExit(f"{def_file}: no placed viq_tile")
+    return boxes
+
+
+def main():
+    arguments = sys.argv[1:]
+    boxes = []
+    if arguments[:1] == ["--blocks"]:
+        boxes = block_boxes(arguments[1], float(arguments[2]), float(arguments[3]))
+        arguments = arguments[4:]
+    if not arguments:
+        raise SystemExit(__doc__)
+    union = set()
+    grid = None
+    for run in arguments:
+        run = Path(run)
+        report = json.loads((run / "report.json").read_text())
+        check = report["checks"]["drc"]
+        notes = " ".join(check.get("notes", []))
+        sampled = re.search(r"ran on (\d+) of the die's (\d+) windows", notes)
+        if check["status"] != "pass" or not sampled:
+            raise SystemExit(f"{run}: drc status {check['status']}, no window note")
+        windows = set()
+        for path in (run / "drc").glob("window*.gds"):
+            die, box = window_box(path)
+            columns = math.ceil(die.width() / WINDOW_UM)
+            rows = math.ceil(die.height() / WINDOW_UM)
+            if grid is None:
+                grid = (columns, rows)
+            elif grid != (columns, rows):
+                raise SystemExit(f"{run}: a {columns} by {rows} grid, another run has {grid}")
+            column = int(box.center().x / (die.width() / columns))
+            row = int(box.center().y / (die.height() / rows))
+            windows.add((column, row))
+        if len(windows) != int(sampled[1]) or grid[0] * grid[1] != int(sampled[2]):
+            raise SystemExit(f"{run}: {len(windows)} windows found, the note says {sampled[1]} of {sampled[2]}")
+        markers = check["figures"]["drc_violations"]["value"]
+        union |= windows
+        print(f"{run.name}: {len(windows)} of {grid[0] * grid[1]} windows, {markers} markers judged, "
+              f"{len(union)} in all so far")
+    print(f"union: {len(union)} of {grid[0] * grid[1]} windows ({100 * len(union) / (grid[0] * grid[1]):.0f}%)")
+    if boxes:
+        pitch = (die.width() / grid[0], die.height() / grid[1])
+
+        def in_block(window):
+            x, y = (window[0] + 0.5) * pitch[0], (window[1] + 0.5) * pitch[1]
+            return any(left <= x < right and bottom <= y < top for left, bottom, right, top in boxes)
+
+        own = [(column, row) for column in range(grid[0]) for row in range(grid[1]) if not in_block((column, row))]
+        checked = [window for window in own if window in union]
+        print(f"outside the {len(boxes)} blocks: {len(checked)} of {len(own)} windows "
+              f"({100 * len(checked) / len(own):.0f}%)")
+    for row in reversed(range(grid[1])):
+        print("  " + "".join("#" if (column, row) in union else "." for column in range(grid[0])))
+    return 0
+
+
+if __name__ == "__main__":
+    raise SystemExit(main())
