@@ -13,7 +13,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports scan_en]
 
 # Derates
-# The hand-off views leave them out, since the top derates the tile's arcs itself.
+# The hand-off views set them again themselves, ahead of writing the timing models.
 if {![info exists ::hand_off_views]} {
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
