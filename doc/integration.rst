@@ -391,8 +391,8 @@ reference.
 The tile's models were compared with flat timing on every path across a
 tile's boundary inside the cluster, by port group, in both modes and at each
 corner (*Accuracy of the tile's timing model*, ``runs/model_accuracy.rst``,
-section *Results*, run of commit fc11248 on the release layouts). The worst
-remaining optimism, model slack minus flat slack, is below.
+section *On the release 1.0.1 layouts*). The worst remaining optimism, model
+slack minus flat slack, is below.
 
 .. list-table::
    :header-rows: 1
@@ -401,13 +401,13 @@ remaining optimism, model slack minus flat slack, is below.
      - setup
      - hold
    * - SS
-     - 1.0 ps (``tag_*``)
+     - 1.1 ps (``tag_*``)
      - 2.1 ps (``scan_in``)
    * - TT
-     - 1.3 ps (``scan_en``)
+     - 1.3 ps (``tag_*``)
      - 1.9 ps (``scan_in``)
    * - FF
-     - 1.5 ps (``scan_in``)
+     - 1.5 ps (``tag_*``)
      - 2.3 ps (``scan_out``)
 
 It comes from the tile's side of each boundary net, which the model holds as a
@@ -476,3 +476,12 @@ Sign-off status
 
 Both levels pass the sign-off command in the release run, and the project's
 own checks pass (README, ``runs/release.rst``). The pending list is empty.
+
+Note that sign-off's DRC check runs the kit's deck on a sample of 10 um
+windows, not on the whole die: the release run checked 36 of the tile's 81
+windows and 188 of the cluster's 936. Two more draws on the release layouts
+found no marker either, and the three draws together have checked 63 of the
+tile's windows (78%) and 330 of the cluster's (35%), among them 167 of the 288
+windows outside the tiles (``runs/drc_sampling.rst``). The rest of each die
+has not been run through the deck. A chip-level DRC run over the placed block
+covers it.

@@ -814,17 +814,32 @@ the model gives 63.26 ps. The old model had the same pessimism at this pin,
 which hid part of the missing derate in the ``wr0_*`` hold rows before the
 fix.
 
-The figures after the fix are on the old cluster layout, whose repairs saw
-the old model. The new model asks every path into a tile for more setup and
-hold, so the cluster's own timing with it moves, and the cluster will be
-rebuilt by the main flow. For example, in functional mode at FF,
-``scan_in[3]`` into tile 0 reads +8.91 ps with the old model and +1.57 ps with
-the new one, against +0.26 ps in flat timing from the same reference register
-and +1.44 ps from flat timing's own (``tests/flat_timing.tcl``, the release's
-+1.4 ps).
+The figures after the fix, above, are on the old cluster layout, whose repairs saw
+the old model. The cluster was then rebuilt with the new model (commit
+bb6fe9b onward), and its layout is the one of release 1.0.1.
 
-Not checked here: the cluster's own hand-off models, the hand-off of the tile
-at SS and TT, and sign-off on the new views. The tile's ``func.sdc`` still
-says that the views leave the derates out for the top to apply. A change to
-that comment reruns the whole tile layout, so it waits for the next change
-there.
+Not checked here: the cluster's own hand-off models and the hand-off model of
+the tile at SS and TT against flat timing.
+
+On the release 1.0.1 layouts
+----------------------------
+
+The same check on the cluster rebuilt with the new models (commit 94646ec,
+whose layouts the release run of 1.0.1 rebuilt from a clean clone), with
+``make model-accuracy CPUS=8-11 CHECKS_THREADS=2 -j2``, gave::
+
+  largest optimism of the model
+    SS setup   +1.06 ps at tag input (func)
+    SS hold    +2.12 ps at scan_in input (shift)
+    TT setup   +1.31 ps at tag input (func)
+    TT hold    +1.94 ps at scan_in input (shift)
+    FF setup   +1.49 ps at tag input (func)
+    FF hold    +2.31 ps at scan_out output (shift)
+
+The cluster's repairs now see the derated checks, so every boundary path has
+its own margin in the model too. ``scan_in`` hold at FF reads +18.75 ps with
+the model and +17.47 ps flat (it was +16.65 and +8.01 on the release 1.0
+layouts), and the worst hold of a tile input in functional mode at FF is
+``iss_credit`` at +9.12 ps with the model and +10.67 ps flat. The worst
+remaining optimism stays within the 2 ps of setup and 3 ps of hold that the
+integration notes ask an integrator to keep.
