@@ -1153,11 +1153,11 @@ apart on double-width wire, about 33 ps of cell and 8 ps of wire a stage, or
    * - insertion at a tile register, limit 595 ps
      -
      - 386 ps
-     - 527 ps at SS, 327 ps at FF (flat timing)
+     - 580 ps at SS, 358 ps at FF (flat timing, release 1.0.1)
 
 The estimate leaves 209 ps of the insertion limit for the derate and for what
-it misses. The flat timing measured 141 ps more than the estimate, which
-leaves 68 ps. The tile's own tree takes 143 ps, less than its estimate, so the
+it misses. Flat timing of release 1.0.1 measured 194 ps more than the estimate,
+which leaves 15 ps. The tile's own tree takes 143 ps, less than its estimate, so the
 excess lies in the top's tree.
 Every top register, at the west end and in the columns, hangs
 on a branch delayed to the tiles' internal insertion, with one arrival target
@@ -1167,9 +1167,8 @@ ps. The delay branches use the same buffers and layers as the trunk, so the
 match holds at the fast corner too. Without it, top-to-tile transfers in D2
 and D3 would see about 100 ps of systematic skew, and the port registers would
 fall outside sign-off's window of 62.5 ps (5% of the period) around the mean
-arrival. Sign-off of the cluster puts the mean arrival at the top registers at
-475 ps (SS), with 48 ps of skew among them and 23 ps among the port registers
-(cluster layout).
+arrival. Sign-off of release 1.0.1 puts the mean arrival at the cluster's 694 port
+registers at 521 ps (SS), and none of them lies more than 17 ps from it.
 
 We take skew as the spread of clock arrival over every register of both
 levels at one corner, without the OCV derate, which the slack already carries.
@@ -1183,7 +1182,7 @@ levels at one corner, without the OCV derate, which the slack already carries.
      - measured
    * - inside a tile
      - 35 ps
-     - 23 ps (tile layout)
+     - 16 ps (tile layout, release 1.0.1)
    * - between the four column taps
      - 10 ps
      -
@@ -1192,10 +1191,10 @@ levels at one corner, without the OCV derate, which the slack already carries.
      -
    * - total, limit 100 ps
      - 70 ps
-     - 79 ps at SS, 46 ps at FF (flat timing)
+     - 63 ps at SS, 40 ps at FF (flat timing, release 1.0.1)
 
-The total skew of 79 ps at SS exceeds its budget of 70 ps, and it is within
-the limit of 100 ps.
+The total skew of 63 ps at SS is within its budget of 70 ps and the limit of
+100 ps.
 
 Port budgets
 ------------
@@ -1309,12 +1308,12 @@ the mean arrival as the top's port registers. In shift mode every port of
 either level gets 4 ns, 40% of the shift period. Minimum delays are 0 at both
 levels.
 
-In the cluster layout of the release run, setup meets with +83, +257 and
-+329 ps at SS, TT and FF (``func``), and the flat timing gives +82.5 ps at SS.
-Hold at FF meets with +3.0 ps at the cluster alone, where the layout keeps
-3 ps more at the registers behind input ports, and with +1.4 ps in the flat
-timing, on a scan input into a tile's chain. The tile alone meets hold at FF
-with +6.0 ps and shift setup with +5.19 ns.
+In the release 1.0.1 run, sign-off of the cluster meets setup with +81, +224
+and +309 ps at SS, TT and FF (``func``), and the flat timing gives +80.9 ps at
+SS. Hold at FF meets with +8.1 ps at the cluster alone, where the layout keeps
+3 ps more at the registers behind input ports, and with +5.9 ps in the flat
+timing, inside a tile. The tile alone meets hold at FF with +6.0 ps and shift
+setup with +5.19 ns.
 
 Loop timing and SLVT
 --------------------

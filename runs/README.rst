@@ -249,7 +249,13 @@ Records
   and the extraction that made them agree.
 - ``scan_enable_tree.rst``: the planned ``scan_en`` tree of both levels.
 - ``top_instances.rst``: the top's instances by kind, before and after.
-- ``release.rst``: the clean ``make signoff`` and ``make handoff`` of release
-  1.0, whose layouts equal those of the rows of 282f6d7.
+- ``release.rst``: the clean ``make signoff`` of release 1.0.1, and the clean
+  ``make signoff`` and ``make handoff`` of release 1.0, whose layouts equal
+  those of the rows of 282f6d7.
+- ``model_accuracy.rst``: the tile's timing models against flat timing by
+  port group and corner, the missing derates, and the models' accuracy after
+  the fix.
+- ``drc_sampling.rst``: the windows that sign-off's DRC check sampled in three
+  draws a level, and how much of each die they cover.
 - ``power_virus_ir.rst``: static drop of both levels under the power virus,
   before and after the hot-spot fixes, with drop maps.

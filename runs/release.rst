@@ -1,5 +1,122 @@
-Release run
-===========
+Release runs
+============
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 rests on one ``make signoff`` from a clean clone of commit
+eaf131c, with ``build/`` an empty folder::
+
+  git clone REPOSITORY release && cd release
+  make signoff CPUS=0-7
+
+It ended with exit status 0 after 93 minutes on 15 cores, with SIGNOFF PASS
+for both levels and every project check passing. The run of release 1.0 is
+described further below. What changed, and which run shows it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - commits
+     - shown by
+   * - one copy of the specification, and ``make docs``, which builds every
+       ``.rst`` with docutils and fails on a warning or a repeated title
+     - f29b589, 10d99e9
+     - ``make docs``: 16 repeated titles on the specification of ec5cbcd,
+       none now
+   * - the ``eco`` stage between ``route`` and ``final``, and the tile's
+       ``setup.tcl``
+     - c93516e, 85ec39a
+     - both levels rebuilt from synthesis gave final DEFs byte-identical to
+       those of ec5cbcd
+   * - what sign-off's DRC check sampled, and two more draws a level
+     - c12c85c
+     - ``runs/drc_sampling.rst``
+   * - tile timing models written with the derates, and their accuracy
+       against flat timing
+     - bb6fe9b, a38447c, 50d31b5, d3ca4bf
+     - ``runs/model_accuracy.rst``; worst optimism at SS, TT and FF from
+       +41.1, +31.4 and +24.3 ps (setup) and +14.8, +10.9 and +8.6 ps (hold)
+       to +1.1, +1.3 and +1.5 ps and +2.1, +1.9 and +2.3 ps
+   * - the routed tile held to 52% within half a point
+     - e98e4a8
+     - 52.15% in this run; the placed DEF judged as routed fails
+   * - the drop maps' titles, the README's size terms
+     - 92d6d58, 45443ce
+     - documents only
+
+The tile's layout is byte-identical to that of release 1.0, so its figures
+did not move. The cluster's did, because its repairs now see the derated tile
+checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, ``viq_cluster``
+     - release 1.0
+     - release 1.0.1
+   * - verdict
+     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 30 checks passed
+   * - setup at SS, func
+     - +82.5 ps
+     - +80.9 ps
+   * - hold at FF, func
+     - +3.04 ps
+     - +8.14 ps
+   * - setup at SS, shift
+     - +0.42 ns
+     - +0.47 ns
+   * - power, virus window at TT, with the tiles
+     - 35.16 mW
+     - 35.15 mW
+   * - static drop, VDD and VSS
+     - 0.425%, 0.356%
+     - 0.356%, 0.356%
+   * - top cells and tiles (``make instances-cluster``)
+     - 28,803
+     - 28,988
+   * - flat timing, SS: setup, hold, insertion, skew
+     - +82.5, +5.3, 586.6, 58.8 ps
+     - +80.9, +9.2, 580.3, 63.4 ps
+   * - flat timing, FF: hold, insertion, skew
+     - +1.4, 362.3, 35.8 ps
+     - +5.9, 358.1, 39.5 ps
+   * - flat timing, shift: hold at SS and FF
+     - +11.7, +3.6 ps
+     - +11.7, +5.9 ps
+   * - SLVT share, top and both levels
+     - 1.03%, 0.93%
+     - 1.16%, 0.95%
+   * - DRC markers judged
+     - 0 in 188 of 936 windows
+     - 0 in 188 of 936 windows
+
+The cluster's worst setup path is now inside the top (``u_wakeup.tag_preg``
+to dispatch's steering registers) rather than at a tile port, and the flat
+hold at FF, +5.9 ps, lies inside tile 2, where the tile's own layout keeps
+6 ps. The top gained 185 cells, most of them repair on paths into the tiles.
+The tile's run gave the same verdict and figures as in release 1.0 (SIGNOFF
+PASS, 28 checks, setup +118.9 ps, hold +5.95 ps, 3.649 mW, drop 0.092% and
+0.091%, 0 DRC markers in 36 of 81 windows). The figures of both runs matched
+``runs/signoff.csv`` (the record check), whose cluster rows were written by
+runs on the development tree's layouts of commit 94646ec.
+
+The last lines of the two runs::
+
+  SIGNOFF PASS viq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS viq_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project checks gave: bump feed points equal; tile floorplan and scan pass
+(52.15% routed, 4 chains of 819); cluster floorplan pass (channels 8.208 and
+8.1 um, spine 48.06 um); scan shift through 4 and 37 chains (30,898 flops)
+pass; reset from X pass at both levels; flat timing pass in both modes at both
+corners; SLVT share pass; top instances 28,988 within 30,000. ``make handoff``
+was not run for this release.
+
+Release 1.0
+-----------
 
 Release 1.0 rests on one ``make signoff`` from a clean clone of commit
 7fcc29a, with ``build/`` an empty folder, followed by ``make handoff`` in the
@@ -17,7 +134,7 @@ flat timing in both modes at both corners, the SLVT share and the top's
 instances. Every step runs, and the target fails if any of them failed.
 
 Sign-off
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +184,7 @@ same layouts built in the development tree at commit 282f6d7. The clean
 build gave byte-identical DEF files for both levels.
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +215,7 @@ Project checks
      - 28,803 with the tiles, ceiling 30,000
 
 Flat timing and the limits
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Flat timing passes every limit, but two margins are smaller than on the
 layouts of 8bc63af. Flat hold at FF is +1.4 ps (it was +5.6 ps), on
@@ -112,7 +229,7 @@ clock buffers now carry placement padding for the power grid, and the top's
 register branches are delayed to the tile's insertion of its view (165 ps).
 
 Time
-----
+~~~~
 
 On 15 cores, ``make signoff`` took 84 minutes (exit status 0) and
 ``make handoff`` 89 seconds (exit status 0). Each sign-off run took about
@@ -126,7 +243,7 @@ layouts of the two runs are the same, since the change touches only that
 step.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` wrote every view of both levels into ``build/handoff/``: the
 cluster's GDS merged with its eight tiles, the LEF abstracts, Liberty models
