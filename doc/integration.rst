@@ -479,9 +479,9 @@ own checks pass (README, ``runs/release.rst``). The pending list is empty.
 
 Note that sign-off's DRC check runs the kit's deck on a sample of 10 um
 windows, not on the whole die: the release run checked 36 of the tile's 81
-windows and 188 of the cluster's 936. Two more draws on the release layouts
+windows and 188 of the cluster's 936. Two more draws on each release layout
 found no marker either, and the three draws together have checked 63 of the
-tile's windows (78%) and 330 of the cluster's (35%), among them 167 of the 288
+tile's windows (78%) and 332 of the cluster's (35%), among them 167 of the 288
 windows outside the tiles (``runs/drc_sampling.rst``). The rest of each die
 has not been run through the deck. A chip-level DRC run over the placed block
 covers it.

@@ -108,6 +108,39 @@ three draws shows (north up, one character a window)::
   #####.##.
   ..#.#....
 
+Release 1.0.1 rebuilt the cluster with new tile models, so its layout
+differs from that of release 1.0 while the tile's is the same. Its release
+run made the default draw, and ``--seed 2`` and ``--seed 3`` were run on the
+same layout (the development tree's build of commit d3ca4bf, whose DEF is
+byte-identical to the release run's), with the same script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw, ``viq_cluster`` of 1.0.1
+     - windows checked
+     - markers judged
+     - stock markers, not judged
+     - checked in all so far
+   * - default (release run)
+     - 188 of 936
+     - 0
+     - 189,601
+     - 188 (20%)
+   * - seed 2
+     - 188 of 936
+     - 0
+     - 186,251
+     - 268 (29%)
+   * - seed 3
+     - 188 of 936
+     - 0
+     - 188,377
+     - 332 (35%)
+
+The three draws on this layout checked 332 of its 936 windows, 167 of the
+288 outside the tiles (58%).
+
 Eighteen of the tile's windows and about two thirds of the cluster's have not
 been run through the deck by any draw. More draws, or a run of the whole die
 outside sign-off, would be needed to say that the layouts are clean
