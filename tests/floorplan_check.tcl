@@ -187,9 +187,10 @@ proc clock_port {iterm} {
   return ""
 }
 
+# Spare flops stay off the chains, with SI and SE tied low.
 set flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
     incr flops
   }
 }

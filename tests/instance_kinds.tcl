@@ -12,6 +12,7 @@ set kinds {
   {scan enable tree} {^scan_enable}
   {port buffers} {^(input|output|port_buffer)[0-9]}
   {repeaters and repair buffers} {^(rebuffer|load_slew|max_length|split|wire|buffer)[0-9]}
+  {spare cells} {^spare_}
   {logic from synthesis} {}
 }
 set counts [dict create]

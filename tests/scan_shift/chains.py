@@ -11,6 +11,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_
 SCAN_FLOP = re.compile(r"^SDF")
 INVERTER = re.compile(r"^(CK)?INV")
 BUFFER = re.compile(r"^(BUF|HB\d)")
+SPARE = re.compile(r"^spare_")
 CONSTANTS = itertools.count()
 
 
@@ -236,8 +237,9 @@ class Tracer:
                     inverted ^= inner["inverted"]
                     path.append(f"{instance}/{pin}")
                     net = self.block_output(module, cell, instance, pins, inner["out"])
+        # Spare flops stay off the chains, with SI and SE tied low.
         unchained = [instance for cell, instance, _ in module.instances
-                     if SCAN_FLOP.match(cell) and instance not in flops_on_chains]
+                     if SCAN_FLOP.match(cell) and instance not in flops_on_chains and not SPARE.match(instance)]
         if unchained:
             raise NetlistError(f"{name}: {len(unchained)} scan flops on no chain, such as {unchained[0]}")
         outputs = [chain["out"] for chain in chains.values()]
