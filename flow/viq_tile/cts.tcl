@@ -1,6 +1,7 @@
 # Tile clock tree and timing repair at both corners
 
 source flow/viq_tile/setup.tcl
+source flow/lib/spares.tcl
 read_stage
 
 # Clock tree
@@ -12,6 +13,9 @@ clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -max_skew 30
+
+# The spare flops are sinks of the tree now, and from here on kept from repair.
+spare_keep_flops
 
 # Clock buffer spacing
 # Each clock buffer draws about as much as 30 logic cells, and with the
