@@ -5,6 +5,7 @@ source flow/viq_cluster/setup.tcl
 source flow/lib/report.tcl
 source flow/lib/scan.tcl
 source flow/viq_cluster/clock.tcl
+source flow/lib/spares.tcl
 read_stage
 
 set block [ord::get_db_block]
@@ -163,6 +164,9 @@ dict for {pin group} $groups {
 }
 set_dont_touch [concat [get_nets $trunk_nets] [get_cells $trunk]]
 detailed_placement
+
+# The spare flops are sinks of the register branches now, and from here on kept from repair.
+spare_keep_flops
 
 # Repair behind the tree, both corners
 set ::clock_tree_built 1

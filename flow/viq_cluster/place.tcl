@@ -1,9 +1,10 @@
-# Cluster placement: scan chains by location, port buffers, timing-driven placement
+# Cluster placement: scan chains by location, port buffers, timing-driven placement, spare cells
 
 source flow/viq_cluster/setup.tcl
 source flow/lib/scan.tcl
 source flow/lib/report.tcl
 source flow/viq_cluster/chains.tcl
+source flow/lib/spares.tcl
 read_stage
 
 set block [ord::get_db_block]
@@ -127,7 +128,54 @@ scan_enable_tree scan_en 12 BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 global_placement -timing_driven -density 0.6
 estimate_parasitics -placement
 repair_design
+
+# Spare cells
+# Groups of gates with their tie cells: sixteen along the spine, each at the
+# centre of one sixteenth of the spine's cells in x order and every fourth with
+# a scan flop, four among the west-edge port registers with a scan flop each,
+# one at the disp_ready port buffers, one at ring_out_valid's, and one in the
+# outer channel at each tile's iss_credit port buffer and the first cell on its
+# iss_valid pin.
+set clock [[$block findBTerm core_clk] getNet]
+set spine_cells {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getType] eq "CORE" && [$box yMin] > $south_inner && [$box yMax] < $north_inner} {
+    lappend spine_cells $inst
+  }
+}
+set index 0
+foreach centre [spare_centres $spine_cells 16 x] {
+  spare_group [format spare_spine%02d $index] [lindex $centre 0] [ord::dbu_to_microns $spine_middle] \
+    [expr {$index % 4 == 0}] $clock
+  incr index
+}
+
+set west_registers [spare_port_registers [get_ports {disp_valid* disp_uop* ld_* flush_* ring_in_*}]]
+set index 0
+foreach centre [spare_centres $west_registers 4 y] {
+  spare_group spare_west$index {*}$centre 1 $clock
+  incr index
+}
+spare_group spare_ready {*}[lindex [spare_centres [spare_port_buffers [get_ports disp_ready*]] 1 x] 0]
+spare_group spare_ring {*}[lindex [spare_centres [spare_port_buffers [get_ports ring_out_valid]] 1 x] 0]
+
+for {set index 0} {$index < 8} {incr index} {
+  set tile [$block findInst u_tile$index]
+  set cells [list [[[[$tile findITerm iss_credit] getNet] getFirstOutput] getInst]]
+  foreach iterm [[[$tile findITerm iss_valid] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend cells [$iterm getInst]
+    }
+  }
+  spare_group spare_tile$index {*}[lindex [spare_centres $cells 1 x] 0] 0 NULL \
+    [expr {$index < 4 ? $south_channel : $north_channel}]
+}
+puts "spare groups: [llength $spine_cells] spine cells, [llength $west_registers] west port registers"
+
+# Legal placement
 detailed_placement
+spare_fix
 check_placement
 
 # Placed timing, slow corner, ideal clocks
