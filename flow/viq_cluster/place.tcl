@@ -89,6 +89,7 @@ puts "scan chain 36: [llength $order] ring_clk flops"
 
 # Port buffers
 buffer_ports
+set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {core_clk ring_clk}
@@ -97,8 +98,8 @@ foreach bterm [$block getBTerms] {
   }
   set loads [$net getITerms]
   if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
-      -buffer_name port_buffer -net_name port_net
+    lappend port_buffers [get_full_name [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+      -buffer_name port_buffer -net_name port_net]]
   }
 }
 
@@ -125,7 +126,13 @@ foreach port [get_ports {iss_* wb_*}] {
 scan_enable_tree scan_en 12 BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 
 # Timing-driven placement
+# The placement's own repair removes the buffer of a port that is constant in
+# the mode, such as test_mode, whose 145 um wire to the core reset then broke
+# the slew limit. These port buffers are kept through it and sized after.
+set_dont_touch [get_cells $port_buffers]
 global_placement -timing_driven -density 0.6
+unset_dont_touch [get_cells $port_buffers]
+
 estimate_parasitics -placement
 repair_design
 
