@@ -133,6 +133,48 @@ set_dont_touch [get_cells $port_buffers]
 global_placement -timing_driven -density 0.6
 unset_dont_touch [get_cells $port_buffers]
 
+# Scan enable strays
+# The timing-driven placement carries some scan flops far from the leaf buffer
+# planned for them, and the tree's nets are kept from repair. A ring flop
+# 190 um from its leaf broke the slew limit in shift mode. A load more than
+# 40 um from its leaf moves to the nearest leaf.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_0_* [$inst getName]]} {
+    lappend leaves [list {*}[scan_center $inst] [[$inst findITerm Y] getNet]]
+  }
+}
+set stray_limit [ord::microns_to_dbu 40.0]
+set moved 0
+foreach leaf $leaves {
+  lassign $leaf x y net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [scan_center [$iterm getInst]] load_x load_y
+    if {abs($load_x - $x) + abs($load_y - $y) <= $stray_limit} {
+      continue
+    }
+    set distances [lmap other $leaves {
+      list [expr {abs($load_x - [lindex $other 0]) + abs($load_y - [lindex $other 1])}] [lindex $other 2]
+    }]
+    set nearest [lindex [lsort -integer -index 0 $distances] 0 1]
+    if {$nearest ne $net} {
+      foreach held [list $net $nearest] {
+        $held setDoNotTouch 0
+      }
+      $iterm disconnect
+      $iterm connect $nearest
+      foreach held [list $net $nearest] {
+        $held setDoNotTouch 1
+      }
+      incr moved
+    }
+  }
+}
+puts "scan enable loads moved to a nearer leaf: $moved"
+
 estimate_parasitics -placement
 repair_design
 
