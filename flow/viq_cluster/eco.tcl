@@ -16,13 +16,13 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 
 # Hold and limits on extracted wires
 # A round aims 3 ps clear of the limit. Registers behind input ports keep
-# 3 ps more, by a larger hold uncertainty at their clock pins in this step
+# 5 ps more, by a larger hold uncertainty at their clock pins in this step
 # only. Their launch counts from a reference register that sign-off picks per
-# mode and corner, and shift mode read these ends 2.7 ps worse than the
-# functional session.
+# mode and corner. Shift mode read these ends 2.7 ps worse than the functional
+# session, and flat timing at FF up to 3.9 ps worse.
 set port_ends [get_fanout -from [all_inputs -no_clocks] -endpoints_only]
 set port_registers [get_cells -of_objects $port_ends]
-set_clock_uncertainty -hold 11 [get_pins -of_objects $port_registers -filter "name == CLK"]
+set_clock_uncertainty -hold 13 [get_pins -of_objects $port_registers -filter "name == CLK"]
 
 # Flat timing reads some port ends worse again. At SS it counts the ports from
 # the mean clock arrival over the registers of both levels, about 20 ps before
