@@ -1,4 +1,4 @@
-# Checks of the final layouts beside sign-off: scan shift, reset from X, flat timing, SLVT share
+# Checks of the final layouts beside sign-off: scan shift, reset from X, flat timing, SLVT share, spare cells
 
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
@@ -55,9 +55,9 @@ $(1)_checks := $(BUILD)/$(1)/checks
 $(1)_timing := $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-$(checks_name.$(1))-$(mode)-$(corner)))
 
 .PHONY: checks-$(checks_name.$(1)) scan-shift-$(checks_name.$(1)) reset-x-$(checks_name.$(1))
-.PHONY: flat-timing-$(checks_name.$(1)) vt-share-$(checks_name.$(1)) $$($(1)_timing)
+.PHONY: flat-timing-$(checks_name.$(1)) vt-share-$(checks_name.$(1)) spares-$(checks_name.$(1)) $$($(1)_timing)
 checks-$(checks_name.$(1)): scan-shift-$(checks_name.$(1)) reset-x-$(checks_name.$(1)) \
-  flat-timing-$(checks_name.$(1)) vt-share-$(checks_name.$(1))
+  flat-timing-$(checks_name.$(1)) vt-share-$(checks_name.$(1)) spares-$(checks_name.$(1))
 flat-timing-$(checks_name.$(1)): $$($(1)_timing)
 
 # Cell models in the level's flavors
@@ -91,6 +91,16 @@ vt-share-$(checks_name.$(1)): $(checks_netlists.$(1))
 	@mkdir -p $$($(1)_checks)
 	@python3 tests/vt_share.py --top $(1) --limit $(SLVT_LIMIT_PCT) $(checks_netlists.$(1)) \
 	  > $$($(1)_checks)/vt_share.rpt 2>&1; status=$$$$?; cat $$($(1)_checks)/vt_share.rpt; exit $$$$status
+
+# Spare cells of the final layout, against the committed list
+$(BUILD)/$(1)/final/spares.txt: $(BUILD)/$(1)/final/$(1).odb tests/spare_list.tcl
+	@mkdir -p $$($(1)_checks)
+	@LAYOUT=$$< LIST=$$@ laypnr -exit tests/spare_list.tcl > $$($(1)_checks)/spare_list.log 2>&1 \
+	  || { tail -20 $$($(1)_checks)/spare_list.log; exit 1; }
+	@tail -1 $$($(1)_checks)/spare_list.log
+
+spares-$(checks_name.$(1)): $(BUILD)/$(1)/final/spares.txt
+	python3 tests/spare_check.py flow/$(1)/spares.txt $$<
 endef
 
 $(foreach level,viq_tile viq_cluster,$(eval $(call checks_level,$(level))))
