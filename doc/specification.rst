@@ -37,6 +37,9 @@ run. Measured figures name the run they come from.
      - ``tests/flat_timing.tcl`` over both levels' layouts of commit 02dbf0d
    * - sign-off bench
      - the cluster testbench as sign-off runs it
+   * - spare cells run
+     - both levels built by the flow at commit 8e4b3c2, with the project's
+       checks (``runs/spare_cells.rst``)
 
 Where a run restates an estimate, its table has a column for the measured
 value. That cell is left empty where the runs give no figure for the row.
@@ -837,7 +840,8 @@ registers come to 100. That makes 3,276 flops and 17 clock gates a tile. The
 trial synthesis gives 22,087 cells. About 3,200 of them are inverters on the
 flops' outputs, which the count did not include, and the remaining 18,900 are
 9% under the count's 20,765. The tile layout places 24,709 instances and
-finishes with 26,322 (release run).
+finishes with 26,322 (release run). With its 101 spare cells it places 24,810
+and finishes with 26,511 (spare cells run).
 
 .. list-table::
    :header-rows: 1
@@ -851,25 +855,27 @@ finishes with 26,322 (release run).
      - 22,087 (trial synthesis)
    * - cell area, flops priced as scan flops
      - 3,742 um2
-     - 3,609 um2 (tile layout)
+     - 3,676 um2 routed, 8.7 um2 of it spare cells (spare cells run)
    * - tap cells (4 a row, 316 rows)
      - 37 um2
-     -
+     - 32 um2, 1,095 cells (spare cells run)
    * - core area for 52%
      - 7,267 um2 (85.2 um square)
      - 7,078 um2, 84.024 by 84.24 um (tile layout)
    * - outline, width on the 0.432 um grid and height in 0.27 um rows
      - 85.54 by 85.32 um
      - 85.104 by 85.32 um (tile layout)
-   * - placed utilization
-     - 51.8%
-     - 51.4% (tile layout)
+   * - utilization, cells and taps over the core
+     - 51.8% placed
+     - 50.0% placed, 52.39% routed (spare cells run)
 
 The first cut follows from the estimated cell area as the square root of
 area / 0.52, rounded up to the grids. The layout sizes the tile for 52%
 utilization once the clock tree and hold buffers are in, which gives an
 outline of 85.104 by 85.32 um (7,261 um2) around a core of 84.024 by 84.24 um.
-The placed tile reached 51.4%, 0.6 points short of the 52% target.
+The first placed tile reached 51.4%, 0.6 points short of the 52% target. The
+routed tile of the release held 52.15%, and with the spare cells it holds
+52.39%, within the half point that the floorplan check allows.
 The 0.432 um grid is a multiple of
 both the site width (0.054 um) and the M5 pitch (0.048 um), so the tile's M5
 pins fall on the top's own tracks. Note that synthesis reports flops before
@@ -910,26 +916,30 @@ Size of the top
      - 19,412 (trial synthesis), 19,396 routed
    * - port buffers, one for each of the 2,016 signal ports
      - 2,020
-     - 1,971
+     - 1,966
    * - repeaters on about 970 spine wires and the broadcast fanout, and
        timing repair
      - 3,800
-     - 5,200
+     - 5,221
    * - clock branches
      - 280
-     - 502
+     - 494
    * - scan enable tree
      -
      - 431
    * - hold buffers, 5%
      - 1,300
-     - 1,295
+     - 1,377
+   * - spare cells (*Spare cells*)
+     -
+     - 338
    * - total
      - 28,000
-     - 28,795 and the 8 tiles
+     - 29,223 and the 8 tiles
 
-Measured figures are those of the routed cluster of commit 282f6d7, counted
-by kind with ``tests/instance_kinds.tcl`` (``runs/top_instances.rst``).
+Measured figures are those of the routed cluster of the spare cells run,
+counted by kind with ``tests/instance_kinds.tcl``. The release layout of
+commit 282f6d7 held 28,795 without spare cells (``runs/top_instances.rst``).
 
 The top was estimated at about 28,000 instances, close to the ceiling of
 30,000 in the specification's limits. The column selects and the scoreboard
@@ -937,12 +947,14 @@ make up half of it. The trial synthesis confirms the part that synthesis
 builds, and the west end of the spine is sized for the whole count. The cluster
 was then expected to hold about 8 x 24,000 + 28,000 = 220,000 instances.
 
-The routed top holds 28,803 instances with its eight tiles, under the ceiling.
+The routed top holds 29,231 instances with its eight tiles, 769 under the
+ceiling (28,803 in the release).
 The repeaters take 1,400 more than estimated, since the dispatch and
 scoreboard logic drives long wires along the spine, and the clock branches
 hold the delay cells that bring the top's registers to the tiles' insertion.
-Over both levels the layout holds 8 x 26,322 + 28,795 = 239,371 instances
-(flat timing), 16% more than the target of about 207,000.
+Over both levels the layout holds 8 x 26,511 + 29,223 = 241,311 instances
+(spare cells run), 17% more than the target of about 207,000. The release
+held 239,371.
 
 Die outline
 ~~~~~~~~~~~
@@ -1102,6 +1114,281 @@ tracks along its 85.5 um.
 At every second M5 track an 85.5 um edge offers 891 places, and the inner
 edge is 51% full. ``core_clk`` sits at the middle of the inner edge, under its
 column tap. The tile's supply pins are its M6 straps.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fix found late can be made in the
+metal layers alone. Release 1.1 adds them. The release after it uses them to
+hold three outputs low while ``scan_en`` is asserted. Inside each tile
+``iss_valid`` becomes ``iss_valid`` AND NOT ``scan_en``, and at the top every
+bit of ``disp_ready`` and ``ring_out_valid`` is gated the same way. The set
+serves that change and the small fixes that a late bug usually needs, such as
+an inverted condition, a missing gate term or a signal to select.
+
+Spare set
+~~~~~~~~~
+
+Spares come in groups of nine gates with a TIELOx1 and a TIEHIx1 of their
+own, and some groups add an SDFHx1. Every cell is LVT at the smallest size
+that the flow may use, since the xp and x1p cells are barred.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 60
+
+   * - cell
+     - a group
+     - um2 each
+     - use
+   * - INVx1
+     - 2
+     - 0.044
+     - the most common fix; one of them also gives the mux its inverted select
+   * - BUFx2
+     - 1
+     - 0.073
+     - splits a load or delays a hold path
+   * - NAND2x1
+     - 1
+     - 0.087
+     - a gate term, or an inverter with its other input left high
+   * - NOR2x1
+     - 1
+     - 0.087
+     - the tile's change: the issue register keeps ``valid_q`` as QN, the
+       only output of the scan flop, so ``iss_valid`` AND NOT ``scan_en`` is
+       one NOR2 of that QN and ``scan_en``
+   * - AND2x2
+     - 1
+     - 0.087
+     - an output gated by an inverted ``scan_en``; the library has no AND2x1
+   * - OR2x2
+     - 1
+     - 0.087
+     - forces a signal high; the library has no OR2x1
+   * - AO22x1
+     - 1
+     - 0.131
+     - the two-input multiplexer, or an AND2 with its second pair left low
+   * - XOR2x2
+     - 1
+     - 0.160
+     - a polarity fix, or an inverter with the other input moved to the high
+       net; it is smaller than XOR2x1 (0.175 um2)
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - 0.044
+     - the constant inputs of the group
+   * - SDFHx1
+     - 0 or 1
+     - 0.365
+     - a register for a fix that needs one, or a mux, since SE selects SI
+       over D
+
+A group of gates and ties takes 0.889 um2 in 11 instances.
+
+The 7.5-track library has no two-input multiplexer. AO22x1 computes
+A1·A2 + B1·B2, so with the select on A1, its inverse from the group's INVx1
+on B1 and the data on A2 and B2 it serves as a multiplexer of one cell
+(0.131 um2) and an inverter. A NAND-NAND multiplexer needs three NAND2x1
+cells and the inverter, 0.306 um2 and four cells to wire. The entries'
+write-port select is built from AO22x1 already, so a fix there looks like
+what synthesis made.
+
+The inputs of the NAND2 and the AND2 are tied high and all others low, which
+is the value that lets the other input through. A fix can then take over one
+input of a gate and leave the other where it is. For example, a NAND2 with
+one input taken is an inverter, and an AO22 with one pair taken is an AND2.
+The TIELO of a group serves 13 gate inputs and the D, SI and SE pins of its
+flop, up to 16 inputs, and the TIEHI serves four. A group spans at most 3 um
+by 1.4 um once legalized.
+
+Budget
+~~~~~~
+
+A usual budget is 1% of a level's cell area, which the tile cannot take. Its
+outline is locked at 85.104 by 85.32 um, and the routed tile must stay within
+half a point of 52% utilization. The core of 84.024 by 84.24 um holds
+7,078.2 um2, so the bound of 52.5% allows 3,716.0 um2 of cells and taps. The
+release tile used 3,691.3 um2 (52.15%), which leaves 24.7 um2. The spares also
+move the placement, and the repair after it added another 8 um2 of buffers in
+the spare cells run. We keep about 8 um2 clear of the bound, which leaves the
+spares about 9 um2, or 0.12 point.
+
+The top has no such bound. It must stay under its ceiling of 30,000
+instances, and it held 28,803 with its tiles. 1% of its 4,194 um2 of cells
+would be about 47 groups and 520 instances. We take 0.7% and keep about 770
+instances under the ceiling for the buffers that a later rebuild adds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 16 16 28
+
+   * - level
+     - groups
+     - flops
+     - instances
+     - area
+     - share of cell area
+   * - tile
+     - 9
+     - 2
+     - 101
+     - 8.73 um2
+     - 0.24% of 3,676 um2
+   * - top
+     - 30
+     - 8
+     - 338
+     - 29.60 um2
+     - 0.71% of 4,194 um2
+
+With them the tile routes at 52.39% and the top holds 29,231 instances with
+its tiles (spare cells run).
+
+Placement
+~~~~~~~~~
+
+Spares sit where fixes are likely. Each level's placement finds those places
+by queries on its netlist, and only the tile adds a plain grid. The groups
+are made after the timing-driven placement and its repair and ahead of
+legalization, which places them and moves the cells around them. From then on
+they are fixed (FIXED in the DEF), and every spare cell and tie net is
+dont_touch, so no repair sizes, moves or removes them. A name gives the
+site, ``spare_SITE_CELL``, for example ``spare_issue1_nor2``,
+``spare_tile5_ao22`` or ``spare_spine04_flop0``, and the tie nets are
+``spare_SITE_lo`` and ``spare_SITE_hi``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 9 9 48
+
+   * - level
+     - site
+     - groups
+     - flops
+     - found as
+   * - tile
+     - core
+     - 4
+     -
+     - centres of the core's quarters
+   * - tile
+     - port registers at the inner edge
+     - 2
+     -
+     - the 79 registers that capture from ``wr*``, ``tag_*``, ``flush_*``,
+       ``cfg_credits`` and ``iss_credit`` through at most two cells, in two
+       halves by x
+   * - tile
+     - issue register
+     - 2
+     - 1 each
+     - the 144 flops from which ``iss_valid`` and ``iss_payload`` start, in
+       two halves by x
+   * - tile
+     - ``iss_valid``
+     - 1
+     -
+     - its port buffer, a few um from ``u_select.valid_q``
+   * - top
+     - spine
+     - 16
+     - 4
+     - sixteen equal shares by x of the spine's cells, on its middle line;
+       every fourth group has a flop
+   * - top
+     - west-edge port registers
+     - 4
+     - 1 each
+     - the 367 registers that capture from ``disp_*``, ``ld_*``, ``flush_*``
+       and ``ring_in_*`` through at most two cells, in four shares by y
+   * - top
+     - ``disp_ready``
+     - 1
+     -
+     - its four port buffers at the west edge
+   * - top
+     - ``ring_out_valid``
+     - 1
+     -
+     - its port buffer
+   * - top
+     - each tile's issue link
+     - 8
+     -
+     - the port buffer of the tile's ``iss_credit`` and the first cell on its
+       ``iss_valid`` pin, in the outer channel's region
+
+The spine groups lie 12 to 54 um apart, closer at the west end, where the
+spine's logic is. For the next release's change, ``spare_valid`` in each tile
+takes ``u_select.valid_q`` QN and the ``scan_en`` leaf net of that flop into
+its NOR2, which then drives the ``iss_valid`` port buffer in place of the
+inverter. At the top ``spare_ready`` can gate all four ``disp_ready`` bits.
+One INVx1 gives NOT ``scan_en``, and the bits go through the AND2, through
+the second INVx1 and the NOR2, through the AO22 with its second pair low, and
+through the NAND2 followed by the XOR2 with one input on the high net.
+``spare_ring`` takes ``ring_out_valid`` the same way.
+
+Clock, scan and equivalence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spare flops hang on ``core_clk`` from their creation, so the tree builder
+takes them as sinks on its leaf nets, for example ``clknet_leaf_5_core_clk``
+in the tile and the register branches of columns 0 to 2 at the top. A
+metal-only fix may not change the clock tree, and sign-off's frozen check
+keeps its cells, places and sinks. A flop joined to the clock by the fix
+would be a new sink. The tree builder stops on a dont_touch sink, so the
+flops become dont_touch only once the tree is built. D, SI and SE are tied
+low, and a spare flop holds 0 from its first clock edge. Each costs the load
+of one clock pin on a leaf.
+
+Spare flops stay off the scan chains, which keep their lengths. The tile's
+floorplan check and the chain tracer of the scan shift test leave out flops
+named ``spare_``. A fix that takes a spare flop as a register leaves it off
+the chains unless it also restitches one.
+
+Nothing reads a spare output, so the spare gates and ties lie in no compared
+cone. The equivalence check takes registers as free rather than paired by
+name. It counts the tile's two spare flops among 3,295 stores of the placed
+netlist against 3,293 of the RTL, and no compared point depends on them.
+Sign-off's ``equiv`` and ``rtl`` checks count 3,276 registers in the final
+tile, so they leave the spare flops out and need no entry for them.
+
+Spare list
+~~~~~~~~~~
+
+``tests/spare_list.tcl`` lists the spare cells of a final layout in
+``build/LEVEL/final/spares.txt``, one a line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - column
+     - content
+   * - name
+     - instance, ``spare_SITE_CELL``
+   * - kind
+     - function, such as NOR2 or SDFH
+   * - master
+     - library cell
+   * - x_um, y_um
+     - placement origin
+   * - orientation
+     - R0 or MX, as the row gives
+   * - used
+     - yes once an output has a load or an input has left its tie net (a
+       flop's clock pin is on the tree from the start), and for a tie cell
+       once its net reaches a cell that is not a spare
+
+``make checks`` compares the list with the committed one,
+``flow/LEVEL/spares.txt`` from the spare cells run, and fails when a listed
+cell is missing, has another master or has moved. A cell that has become
+used is reported and passes. A fix picks its cells from the list, lifts
+dont_touch from each and from the tie net that it leaves, and rewires them.
+The committed list is then replaced by the new one.
 
 Clocking
 --------
@@ -1485,7 +1772,9 @@ floorplan and stitched by location after the first global placement.
      - ``ring_clk``
      - 140 (cluster layout)
 
-Because no chain mixes clocks, no lockup latch is needed inside the cluster.
+The spare flops, two a tile and eight at the top, are on no chain
+(*Spare cells*). Because no chain mixes clocks, no lockup latch is needed
+inside the cluster.
 Every chain's flops hang on one clock tree, whose skew is within 100 ps, and
 the shift paths get their hold repair at the fast corner with the rest. The
 reset synchronizers' flops and the nine reset registers behind the core
