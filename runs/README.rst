@@ -221,6 +221,86 @@ area (the cluster's includes the eight tiles).
      - 0
      - 28,792
      - 62,662
+   * - 8e4b3c2
+     - tile
+     - place
+     - +82
+     - 0
+     -
+     -
+     -
+     - 24,792
+     - 3,539
+   * - 8e4b3c2
+     - tile
+     - cts
+     - +105
+     - 0
+     - +5.2
+     -
+     -
+     - 25,993
+     - 3,669
+   * - 8e4b3c2
+     - tile
+     - shift
+     - +5,163
+     - 0
+     - +5.2
+     -
+     -
+     - 25,993
+     - 3,669
+   * - 8e4b3c2
+     - tile
+     - route, final
+     - +110
+     - 0
+     - +5.7
+     - 546
+     - 0
+     - 26,493
+     - 3,708
+   * - 8e4b3c2
+     - cluster
+     - place
+     - +2
+     - 0
+     -
+     -
+     -
+     - 27,255
+     - 62,252
+   * - 8e4b3c2
+     - cluster
+     - cts
+     - +131
+     - 0
+     - +5.4
+     -
+     -
+     - 28,719
+     - 62,504
+   * - 8e4b3c2
+     - cluster
+     - shift
+     - +412
+     - 0
+     - +5.2
+     -
+     -
+     - 28,729
+     - 62,505
+   * - 8e4b3c2
+     - cluster
+     - route, final
+     - +134
+     - 0
+     - +5.4
+     - 918
+     - 0
+     - 29,160
+     - 62,533
 
 The cluster's negative slack in the rows of 8bc63af and before is all on
 ``scan_en`` into the tiles' ``scan_en`` pins at the functional period, since
@@ -230,7 +310,9 @@ the shift-mode pass after the clock tree, and the final figures are on the
 wires of the extractor that sign-off runs (``mode_constraints.rst``,
 ``hold_correlation.rst``). Their overflow column gives the tracks over the
 adjusted capacity in the first global route, all of which had free tracks
-left.
+left. From 8e4b3c2 on, the cells column leaves out the spare groups' tie
+cells, 18 at the tile and 60 at the top, and the final rows are those of the
+eco stage, which the final stage repeats.
 
 Records
 -------
@@ -259,3 +341,5 @@ Records
   draws a level, and how much of each die they cover.
 - ``power_virus_ir.rst``: static drop of both levels under the power virus,
   before and after the hot-spot fixes, with drop maps.
+- ``spare_cells.rst``: the spare cells of release 1.1, what they cost, and
+  the faults of the top that the rebuilt layouts showed on the way.
