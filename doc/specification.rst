@@ -38,8 +38,9 @@ run. Measured figures name the run they come from.
    * - sign-off bench
      - the cluster testbench as sign-off runs it
    * - spare cells run
-     - both levels built by the flow at commit 8e4b3c2, with the project's
-       checks (``runs/spare_cells.rst``)
+     - both levels built by the flow at commit baf461b, the layouts of
+       release 1.1, with sign-off and the project's checks
+       (``runs/spare_cells.rst``)
 
 Where a run restates an estimate, its table has a column for the measured
 value. That cell is left empty where the runs give no figure for the row.
@@ -916,26 +917,26 @@ Size of the top
      - 19,412 (trial synthesis), 19,396 routed
    * - port buffers, one for each of the 2,016 signal ports
      - 2,020
-     - 1,966
+     - 1,967
    * - repeaters on about 970 spine wires and the broadcast fanout, and
        timing repair
      - 3,800
-     - 5,221
+     - 5,226
    * - clock branches
      - 280
-     - 494
+     - 503
    * - scan enable tree
      -
      - 431
    * - hold buffers, 5%
      - 1,300
-     - 1,377
+     - 1,842
    * - spare cells (*Spare cells*)
      -
      - 338
    * - total
      - 28,000
-     - 29,223 and the 8 tiles
+     - 29,703 and the 8 tiles
 
 Measured figures are those of the routed cluster of the spare cells run,
 counted by kind with ``tests/instance_kinds.tcl``. The release layout of
@@ -947,14 +948,16 @@ make up half of it. The trial synthesis confirms the part that synthesis
 builds, and the west end of the spine is sized for the whole count. The cluster
 was then expected to hold about 8 x 24,000 + 28,000 = 220,000 instances.
 
-The routed top holds 29,231 instances with its eight tiles, 769 under the
-ceiling (28,803 in the release).
+The routed top holds 29,711 instances with its eight tiles, 289 under the
+ceiling (28,988 in release 1.0.1). Most of the growth is hold buffers on paths
+into the tiles, which the derated tile models ask for, and at the registers
+behind input ports, which keep 5 ps of extra hold in the layout.
 The repeaters take 1,400 more than estimated, since the dispatch and
 scoreboard logic drives long wires along the spine, and the clock branches
 hold the delay cells that bring the top's registers to the tiles' insertion.
-Over both levels the layout holds 8 x 26,511 + 29,223 = 241,311 instances
-(spare cells run), 17% more than the target of about 207,000. The release
-held 239,371.
+Over both levels the layout holds 8 x 26,511 + 29,703 = 241,791 instances
+(spare cells run), 17% more than the target of about 207,000. Release 1.0.1
+held 239,556.
 
 Die outline
 ~~~~~~~~~~~
@@ -1244,7 +1247,7 @@ instances under the ceiling for the buffers that a later rebuild adds.
      - 29.60 um2
      - 0.71% of 4,194 um2
 
-With them the tile routes at 52.39% and the top holds 29,231 instances with
+With them the tile routes at 52.39% and the top holds 29,711 instances with
 its tiles (spare cells run).
 
 Placement

@@ -221,7 +221,7 @@ area (the cluster's includes the eight tiles).
      - 0
      - 28,792
      - 62,662
-   * - 8e4b3c2
+   * - baf461b
      - tile
      - place
      - +82
@@ -231,7 +231,7 @@ area (the cluster's includes the eight tiles).
      -
      - 24,792
      - 3,539
-   * - 8e4b3c2
+   * - baf461b
      - tile
      - cts
      - +105
@@ -241,7 +241,7 @@ area (the cluster's includes the eight tiles).
      -
      - 25,993
      - 3,669
-   * - 8e4b3c2
+   * - baf461b
      - tile
      - shift
      - +5,163
@@ -251,7 +251,7 @@ area (the cluster's includes the eight tiles).
      -
      - 25,993
      - 3,669
-   * - 8e4b3c2
+   * - baf461b
      - tile
      - route, final
      - +110
@@ -261,46 +261,46 @@ area (the cluster's includes the eight tiles).
      - 0
      - 26,493
      - 3,708
-   * - 8e4b3c2
+   * - baf461b
      - cluster
      - place
-     - +2
-     - 0
+     - -99
+     - -1,225
      -
      -
      -
-     - 27,255
-     - 62,252
-   * - 8e4b3c2
+     - 27,205
+     - 62,254
+   * - baf461b
      - cluster
      - cts
-     - +131
-     - 0
+     - -159
+     - -3,390
      - +5.4
      -
      -
-     - 28,719
-     - 62,504
-   * - 8e4b3c2
+     - 28,732
+     - 62,418
+   * - baf461b
      - cluster
      - shift
-     - +412
-     - 0
-     - +5.2
-     -
-     -
-     - 28,729
-     - 62,505
-   * - 8e4b3c2
-     - cluster
-     - route, final
-     - +134
+     - +383
      - 0
      - +5.4
-     - 918
+     -
+     -
+     - 28,767
+     - 62,420
+   * - baf461b
+     - cluster
+     - route, final
+     - +54
      - 0
-     - 29,160
-     - 62,533
+     - +2.9
+     -
+     - 0
+     - 29,580
+     - 62,485
 
 The cluster's negative slack in the rows of 8bc63af and before is all on
 ``scan_en`` into the tiles' ``scan_en`` pins at the functional period, since
@@ -310,9 +310,12 @@ the shift-mode pass after the clock tree, and the final figures are on the
 wires of the extractor that sign-off runs (``mode_constraints.rst``,
 ``hold_correlation.rst``). Their overflow column gives the tracks over the
 adjusted capacity in the first global route, all of which had free tracks
-left. From 8e4b3c2 on, the cells column leaves out the spare groups' tie
+left. From baf461b on, the cells column leaves out the spare groups' tie
 cells, 18 at the tile and 60 at the top, and the final rows are those of the
-eco stage, which the final stage repeats.
+eco stage, which the final stage repeats. The cluster's place and cts rows
+of baf461b time the tiles with the derated models, which ask more of every
+path into a tile, and the route stage repairs setup on the global route's
+wires.
 
 Records
 -------

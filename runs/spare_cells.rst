@@ -4,9 +4,11 @@ Spare cells
 Release 1.1 adds spare cells to both levels (``doc/specification.rst``,
 *Spare cells*). This record covers the builds that placed them, what they
 cost, and the three faults of the top that the rebuilt layouts showed on the
-way. The figures are those of both levels built by the flow at commit
-8e4b3c2, the tile from its floorplan on and the cluster from its floorplan
-on, since the tile's views changed::
+way. The builds below were made before the tile's derated timing models of
+release 1.0.1 joined the same history, so their cluster saw the earlier
+models. The commits named here hold the same changes on top of release 1.0.1,
+and the section *Release 1.1 layouts* gives the figures of both levels as
+release 1.1 builds them. The development builds were made with::
 
   make -f tools/flow.mk LEVEL=viq_tile final gds views CPUS=12-14 THREADS=3
   make -f tools/flow.mk LEVEL=viq_cluster final gds CPUS=12-14 THREADS=3
@@ -17,19 +19,19 @@ Tile
 
 A first set of sixteen groups and three flops (15.3 um2) routed at 52.48%,
 0.02 point under the floorplan check's bound, because the repair added
-8.0 um2 of buffers beyond the spares (a trial before commit d142e6a, not
+8.0 um2 of buffers beyond the spares (a trial before commit 5d071ac, not
 kept). The set was cut to nine groups and two flops (8.73 um2, commit
-d142e6a), and the repair again added 8.3 um2, so the tile routes at 52.39%. The changed placement gave the tile a tree of 145.0 to
+5d071ac), and the repair again added 8.3 um2, so the tile routes at 52.39%. The changed placement gave the tile a tree of 145.0 to
 166.0 ps at SS (154.5 to 166.4 ps in the release), and setup now ends on the
 wakeup loop from ``flush_rob_q[2]``, 2.5 ps below the release. A tree bound
-of 15 ps instead of 30, tried on the files of 8d53bf5 and not kept, gave a
+of 15 ps instead of 30, tried on the files of 16a528f and not kept, gave a
 tree of 168.1 to 177.0 ps but took the tile to 52.91% and setup to
 +72.5 ps.
 
 Top
 ---
 
-The first top with spare cells (commit 0dc9783) met timing but broke the
+The first top with spare cells (commit 3eb4699) met timing but broke the
 slew limit in shift mode::
 
   u_core_reset.u_test_mode_inv/A        320.00  330.05  -10.05 (VIOLATED)
@@ -37,14 +39,14 @@ slew limit in shift mode::
 
 The timing-driven placement removes the port buffer of ``test_mode``, which
 is constant in mode ``func``, and the new placement put the core reset
-synchronizer 145 um from the pin. Commit 3f63d15 keeps the top's own port
+synchronizer 145 um from the pin. Commit 9f5c1ae keeps the top's own port
 buffers through that placement. The next build broke the limit at one SE
 pin::
 
   u_ring.iss_valid_q[7]$_SDFF_PP0_/SE   320.00  379.28  -59.28 (VIOLATED)
 
 That ring flop sat 190 um from the leaf of the scan enable tree planned for
-it on the first placement. Commit a1e2462 moves each load more than 40 um
+it on the first placement. Commit 5fadfd0 moves each load more than 40 um
 from its leaf to the nearest leaf (188 of 4,722).
 
 That layout failed flat timing on hold in all four runs, at port ends:
@@ -59,10 +61,10 @@ insertion and the tile's tree had widened. At FF the tile's timing model
 reads a path into the tile about 10 ps better than the flat netlist. In its
 hold step the eco stage now gives every port that reaches a tile pin, and
 every port whose ends the layout reads under 25 ps of hold at SS, 10 ps less
-minimum input delay (commit 8d53bf5). Flat timing at FF then failed at
+minimum input delay (commit 16a528f). Flat timing at FF then failed at
 -0.2 ps on ``disp_uop[497]`` into a capture register, which the layout read
 at +3.7 ps, so the registers behind input ports now keep 5 ps of extra hold
-uncertainty in that step instead of 3 (commit 8e4b3c2). That cost 73
+uncertainty in that step instead of 3 (commit 8f16aa4). That cost 73
 instances.
 
 Figures
@@ -74,7 +76,7 @@ Figures
 
    * - figure
      - release (282f6d7)
-     - spare cells (8e4b3c2)
+     - spare cells (8f16aa4)
    * - tile instances, routed
      - 26,322
      - 26,511, 101 of them spares
@@ -173,11 +175,68 @@ out::
           random cycles (u_entry_array.free_count[1], u_entry_array.free_count[2],
           u_entry_array.free_count[3])
 
+Release 1.1 layouts
+-------------------
+
+Commit baf461b builds both levels with the spare cells and the derated tile
+models. The tile's layout is byte-identical to the development build above.
+The top's spare groups moved with its placement (302 of 338 cells), so its
+list ``flow/viq_cluster/spares.txt`` was taken again from this build (commit
+0b7a568). Full sign-off runs on these layouts, which wrote
+``runs/signoff.csv``, gave SIGNOFF PASS at both levels::
+
+  SIGNOFF PASS viq_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS viq_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - release 1.0.1
+     - release 1.1 layouts (baf461b)
+   * - tile: sign-off setup at SS and hold at FF
+     - +118.9 ps, +5.95 ps
+     - +110.6 ps, +5.65 ps
+   * - tile: power in the virus window, TT
+     - 3.649 mW
+     - 3.596 mW
+   * - tile: instances, utilization routed
+     - 26,322, 52.15%
+     - 26,511, 52.39%
+   * - cluster: sign-off setup at SS and hold at FF
+     - +80.9 ps, +8.14 ps
+     - +55.1 ps, +5.17 ps
+   * - cluster: power with the tiles
+     - 35.15 mW
+     - 34.63 mW
+   * - top instances with the tiles
+     - 28,988
+     - 29,711, 338 of them spares
+   * - flat timing, func, SS: setup, hold, insertion, skew
+     - +80.9, +9.2, 580.3, 63.4 ps
+     - +55.1, +20.9, 575.7, 68.2 ps
+   * - flat timing, func, FF: hold, insertion, skew
+     - +5.9, 358.1, 39.5 ps
+     - +5.2, 355.8, 41.1 ps
+
+``make checks CPUS=8-11`` passed on these layouts: scan shift through every
+chain, reset from X, flat timing in both modes at both corners (shift-mode
+hold +20.9 ps at SS), SLVT 0.94% in the tile, 1.34% in the top and 0.99% over
+241,791 instances, both spare lists in place with none used, and 29,711 top
+instances.
+
+The cluster gives up 26 ps of setup. Its worst path is now in the ring node
+(``u_ring.iss_valid_q[7]`` to ``u_ring.issued[31]``, 32 levels), which the
+placement with the spare groups and the kept port buffers put differently;
+it was +81.8 ps in release 1.0.1. The top also holds 723 more instances than
+in release 1.0.1: 338 spares and 389 more hold buffers. The eco step now
+keeps extra hold at the top's port ends and at the registers behind input
+ports (commits 16a528f and 8f16aa4), which flat timing asked for. That leaves
+289 instances under the ceiling of 30,000.
+
 Not run
 -------
 
-The whole sign-off of either level was not run, nor its ``structure``,
-``electrical``, ``slack`` and ``frozen`` checks, so release 1.1 is not signed
-off. No fix has used a spare yet, so the ECO path through the list is tried
-only on a copy of the tile, where three reconnected cells were reported as
-used.
+No fix has used a spare yet, so the ECO path through the list is tried only
+on a copy of the tile, where three reconnected cells were reported as used.
