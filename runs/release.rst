@@ -1,6 +1,22 @@
 Release runs
 ============
 
+Release 1.1
+-----------
+
+Release 1.1 rests on one ``make signoff CPUS=0-7`` from a clean clone of
+commit baf461b, with ``build/`` an empty folder. It ended with exit status 0
+after 94 minutes on 15 cores::
+
+  SIGNOFF PASS viq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS viq_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both runs matched the figures that ``runs/signoff.csv`` holds for the same
+layouts (the record check), and every project check passed, the spare lists
+of both levels among them. The figures and what the spare cells cost are in
+``runs/spare_cells.rst``, section *Release 1.1 layouts*. ``make handoff`` was
+not run for this release.
+
 Release 1.0.1
 -------------
 
