@@ -141,7 +141,7 @@ proc spare_port_buffers {ports} {
   return $buffers
 }
 
-# After legalization: every spare cell fixed in place (FIRM, FIXED in the DEF)
+# After legalization: every spare cell fixed in place (FIRM, FIXED in the DEF) and on the supplies
 proc spare_fix {} {
   set count 0
   set area 0.0
@@ -154,6 +154,8 @@ proc spare_fix {} {
     }
   }
   puts [format "spare cells: %d fixed, %.2f um2" $count $area]
+  # The spare cells came after the grid's supply connections: join their rails too.
+  global_connect
 }
 
 # Behind the clock tree: the spare flops kept from repair too
