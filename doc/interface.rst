@@ -431,6 +431,15 @@ Chain lengths and order are given by the layout. ``test_mode`` bypasses the
 reset synchronizers, whose own registers are not on a chain. In functional
 operation ``scan_en`` and ``test_mode`` are 0.
 
+While ``scan_en`` is 1 the cluster presents no transfer: ``iss_valid`` of
+every tile, every ``disp_ready`` bit and ``ring_out_valid`` are 0, whatever
+the registers behind them hold as the chains shift. The pipes, rename and the
+ring master therefore see no micro-op, no acceptance and no response during
+shift. The gating is combinational, so the outputs follow ``scan_en`` in the
+same cycle. With ``scan_en`` at 0 nothing changes. After shift, a core reset
+(and a ring reset for the ring side) must follow before traffic resumes, as
+after any test.
+
 Tile ports
 ----------
 

@@ -1787,6 +1787,15 @@ registers straight from the reset pins. Every clock gate takes ``scan_en`` on
 its test enable. In ``shift`` both clocks run at 100 MHz with ``scan_en`` and
 ``test_mode`` at 1.
 
+The outputs that start a transfer are held quiet during shift:
+``iss_valid`` is ANDed with the inverse of ``scan_en`` inside the tile,
+behind the issue register, and ``disp_ready`` and ``ring_out_valid`` are
+ANDed the same way at the top, behind dispatch and the ring node. Without
+this, the outputs would follow the chain data and offer micro-ops to the
+pipes, acceptance to rename and responses to the ring master. The gate on
+``iss_valid`` sits in the tile, so one change serves all eight instances.
+Each gate adds one AND stage to its output path.
+
 Sizing with ENTRIES
 -------------------
 
