@@ -60,7 +60,7 @@
       "+test=flush",
       "+test=config",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_reset+scan_quiet",
       "+test=reset_sweep",
       "+test=status",
       "+test=random +seed=7"
