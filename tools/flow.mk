@@ -7,8 +7,15 @@
 #   FLOW_HOME      OpenROAD-flow-scripts, which holds the ASAP7 platform
 #   EQCHECK_STAGE  stage whose netlist eqcheck proves against the RTL (place; synth also serves)
 #   VIEWS_STAGE    stage whose database the tile's views are written from (final; CI takes place)
+#   BASE_NETLIST   committed netlist that the layout starts from in place of a new synthesis
+#                  (flow/LEVEL/base.v, the netlist of release 1.1, if there is one; empty: none)
 #
 # Stages: synth, floorplan, place, cts, shift, route, eco, final; views (tile); equiv.
+# With a base netlist, synth copies it, and resynth synthesizes the RTL for the equivalence
+# checks (without one, resynth synthesizes it a second time). The eco stage also writes the
+# layout before its metal-only steps into eco/base/: the layout of the base release, which the
+# cluster's stages up to eco place the tile by (base-views), and which sign-off's frozen check
+# starts from.
 # The shift stage repairs in scan shift mode behind the clock tree; the final stage also
 # reports shift-mode timing on the extracted wires (final/shift.rpt). The route stage ends
 # after detailed routing; every later change to the routed database is a step of eco.
@@ -39,6 +46,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 CPUS ?=
 EQCHECK_STAGE ?= place
 VIEWS_STAGE ?= final
+BASE_NETLIST ?= $(wildcard flow/$(LEVEL)/base.v)
 
 CONFIG := flow/$(LEVEL)/config.mk
 include $(CONFIG)
@@ -76,9 +84,14 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 export LEVEL
 export SDC_FILE := flow/$(LEVEL)/func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/synth/$(LEVEL).v
-export TILE_VIEWS := $(BUILD)/viq_tile/views
+RESYNTH_NETLIST := $(BUILD_DIR)/resynth/$(LEVEL).v
 VIEW_CORNERS := slow fast typical
-tile_view_files := $(TILE_VIEWS)/viq_tile.lef $(VIEW_CORNERS:%=$(TILE_VIEWS)/viq_tile_%.lib)
+# The cluster places the tile by the views of the tile's base layout, and its final stage
+# times it by the views of the tile's final layout.
+FINAL_TILE_VIEWS := $(BUILD)/viq_tile/views
+BASE_TILE_VIEWS := $(BUILD)/viq_tile/base_views
+export TILE_VIEWS := $(BASE_TILE_VIEWS)
+view_files = $(1)/viq_tile.lef $(VIEW_CORNERS:%=$(1)/viq_tile_%.lib)
 
 # $(call stamp,FILE,INPUT FILES,SETTINGS): write the hash of the inputs and settings into FILE if it changed
 define stamp
@@ -96,20 +109,35 @@ endef
 
 config_settings = $(foreach name,$(CONFIG_VARS),$(name)=$($(name)))
 
-# Synthesis
+# Synthesis of the RTL into a folder: $(call synthesis,FOLDER)
+define synthesis
+$(BUILD_DIR)/$(1)/inputs.md5: FORCE
+	$$(call stamp,$$@,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(SDC_FILE) $(CONFIG),$$(shell gatesyn --version) $$(config_settings))
+
+$(BUILD_DIR)/$(1)/$(LEVEL).v: export SYNTH_OUT = $(BUILD_DIR)/$(1)
+$(BUILD_DIR)/$(1)/$(LEVEL).v: export RTL_FILES := $(RTL_FILES)
+$(BUILD_DIR)/$(1)/$(LEVEL).v: export LIB_FILES = $(SLOW_LIB_FILES)
+$(BUILD_DIR)/$(1)/$(LEVEL).v: export SYNTH_BLACKBOXES ?=
+$(BUILD_DIR)/$(1)/$(LEVEL).v: $(BUILD_DIR)/$(1)/inputs.md5
+	rm -rf $(BUILD_DIR)/$(1)/stages
+	$$(call run,$(BUILD_DIR)/$(1)/$(LEVEL).log,gatesyn tools/synth.tcl)
+	@cat $(BUILD_DIR)/$(1)/summary.rpt
+endef
+
+.PHONY: resynth
 synth: $(SYNTH_NETLIST)
+resynth: $(RESYNTH_NETLIST)
+$(eval $(call synthesis,resynth))
 
+ifeq ($(BASE_NETLIST),)
+$(eval $(call synthesis,synth))
+else
 $(BUILD_DIR)/synth/inputs.md5: FORCE
-	$(call stamp,$@,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(SDC_FILE) $(CONFIG),$(shell gatesyn --version) $(config_settings))
+	$(call stamp,$@,$(BASE_NETLIST),base netlist)
 
-$(SYNTH_NETLIST): export SYNTH_OUT = $(BUILD_DIR)/synth
-$(SYNTH_NETLIST): export RTL_FILES := $(RTL_FILES)
-$(SYNTH_NETLIST): export LIB_FILES = $(SLOW_LIB_FILES)
-$(SYNTH_NETLIST): export SYNTH_BLACKBOXES ?=
 $(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.md5
-	rm -rf $(BUILD_DIR)/synth/stages
-	$(call run,$(BUILD_DIR)/synth/$(LEVEL).log,gatesyn tools/synth.tcl)
-	@cat $(BUILD_DIR)/synth/summary.rpt
+	cp $(BASE_NETLIST) $@
+endif
 
 # Layout stages
 STAGES := floorplan place cts shift route eco final
@@ -127,14 +155,21 @@ $(foreach stage,$(STAGES),$(eval database.$(stage) := $(BUILD_DIR)/$(stage)/$(LE
 stage_scripts := $(foreach name,$(STAGES) views,flow/$(LEVEL)/$(name).tcl)
 helper_scripts := $(filter-out $(stage_scripts),$(wildcard flow/lib/*.tcl flow/$(LEVEL)/*.tcl))
 level_inputs.viq_tile :=
-level_inputs.viq_cluster := $(tile_view_files)
-level_depends.viq_cluster := tile-views
+level_inputs.viq_cluster := $(call view_files,$(BASE_TILE_VIEWS))
+level_depends.viq_cluster := tile-base-views
+# The eco stage's metal-only steps are inputs of that stage alone.
+level_inputs.eco := $(wildcard flow/lib/eco/*.tcl flow/$(LEVEL)/eco/*.tcl)
+ifeq ($(LEVEL),viq_cluster)
+level_inputs.final := $(call view_files,$(FINAL_TILE_VIEWS))
+level_depends.final := tile-views
+$(database.final): export TILE_VIEWS = $(FINAL_TILE_VIEWS)
+endif
 
 define layout_stage
 $(1): $(database.$(1))
 
-$(BUILD_DIR)/$(1)/inputs.md5: FORCE $(database.$(previous.$(1))) $(level_depends.$(LEVEL))
-	$$(call stamp,$$@,$(database.$(previous.$(1))) flow/$(LEVEL)/$(1).tcl $(helper_scripts) $(wildcard flow/$(LEVEL)/*.sdc) $(CONFIG) $(level_inputs.$(LEVEL)),$$(shell laypnr --version) $$(config_settings))
+$(BUILD_DIR)/$(1)/inputs.md5: FORCE $(database.$(previous.$(1))) $(level_depends.$(LEVEL)) $(level_depends.$(1))
+	$$(call stamp,$$@,$(database.$(previous.$(1))) flow/$(LEVEL)/$(1).tcl $(helper_scripts) $(wildcard flow/$(LEVEL)/*.sdc) $(CONFIG) $(level_inputs.$(LEVEL)) $(level_inputs.$(1)),$$(shell laypnr --version) $$(config_settings))
 
 $(database.$(1)): export STAGE = $(1)
 $(database.$(1)): export STAGE_IN = $(BUILD_DIR)/$(previous.$(1))
@@ -148,26 +183,39 @@ after.final = $$(call run,$(BUILD_DIR)/final/shift.rpt,laypnr -threads $(THREADS
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
 # The cluster places the tile by its hand-off views, which the tile's own flow keeps up to date.
+.PHONY: tile-base-views base-views
 tile-views:
 	$(MAKE) -f tools/flow.mk LEVEL=viq_tile BUILD=$(BUILD) views
 
+tile-base-views:
+	$(MAKE) -f tools/flow.mk LEVEL=viq_tile BUILD=$(BUILD) base-views
+
 # Hand-off views, one session a corner, since a session with several corners gave the fast
 # view the slow clock-to-output. The slow session also writes the abstract.
+# $(call views_rule,FOLDER,DATABASE FOLDER): views of the database in the second folder
+define views_rule
+$(BUILD_DIR)/$(1)/inputs.md5: FORCE $(2)/$(LEVEL).odb
+	$$(call stamp,$$@,$(2)/$(LEVEL).odb flow/$(LEVEL)/views.tcl $(SDC_FILE) $(CONFIG),$$(shell laypnr --version) $$(config_settings))
+
+$(BUILD_DIR)/$(1)/$(LEVEL)_slow.lib: export LIB_FILES = $(SLOW_LIB_FILES)
+$(BUILD_DIR)/$(1)/$(LEVEL)_fast.lib: export LIB_FILES = $(FAST_LIB_FILES)
+$(BUILD_DIR)/$(1)/$(LEVEL)_typical.lib: export LIB_FILES = $(TYPICAL_LIB_FILES)
+$(BUILD_DIR)/$(1)/$(LEVEL)_%.lib: export VIEW_CORNER = $$*
+$(BUILD_DIR)/$(1)/$(LEVEL)_%.lib: export STAGE_IN = $(2)
+$(BUILD_DIR)/$(1)/$(LEVEL)_%.lib: export STAGE_OUT = $(BUILD_DIR)/$(1)
+$(BUILD_DIR)/$(1)/$(LEVEL)_%.lib: $(BUILD_DIR)/$(1)/inputs.md5
+	$$(call run,$(BUILD_DIR)/$(1)/$(LEVEL)_$$*.log,laypnr -threads $(THREADS) -exit flow/$(LEVEL)/views.tcl)
+
+$(BUILD_DIR)/$(1)/$(LEVEL).lef: $(BUILD_DIR)/$(1)/$(LEVEL)_slow.lib ;
+endef
+
 views: $(BUILD_DIR)/views/$(LEVEL).lef $(VIEW_CORNERS:%=$(BUILD_DIR)/views/$(LEVEL)_%.lib)
+base-views: $(BUILD_DIR)/base_views/$(LEVEL).lef $(VIEW_CORNERS:%=$(BUILD_DIR)/base_views/$(LEVEL)_%.lib)
+$(eval $(call views_rule,views,$(BUILD_DIR)/$(VIEWS_STAGE)))
+$(eval $(call views_rule,base_views,$(BUILD_DIR)/eco/base))
 
-$(BUILD_DIR)/views/inputs.md5: FORCE $(database.$(VIEWS_STAGE))
-	$(call stamp,$@,$(database.$(VIEWS_STAGE)) flow/$(LEVEL)/views.tcl $(SDC_FILE) $(CONFIG),$(shell laypnr --version) $(config_settings))
-
-$(BUILD_DIR)/views/$(LEVEL)_slow.lib: export LIB_FILES = $(SLOW_LIB_FILES)
-$(BUILD_DIR)/views/$(LEVEL)_fast.lib: export LIB_FILES = $(FAST_LIB_FILES)
-$(BUILD_DIR)/views/$(LEVEL)_typical.lib: export LIB_FILES = $(TYPICAL_LIB_FILES)
-$(BUILD_DIR)/views/$(LEVEL)_%.lib: export VIEW_CORNER = $*
-$(BUILD_DIR)/views/$(LEVEL)_%.lib: export STAGE_IN = $(BUILD_DIR)/$(VIEWS_STAGE)
-$(BUILD_DIR)/views/$(LEVEL)_%.lib: export STAGE_OUT = $(BUILD_DIR)/views
-$(BUILD_DIR)/views/$(LEVEL)_%.lib: $(BUILD_DIR)/views/inputs.md5
-	$(call run,$(BUILD_DIR)/views/$(LEVEL)_$*.log,laypnr -threads $(THREADS) -exit flow/$(LEVEL)/views.tcl)
-
-$(BUILD_DIR)/views/$(LEVEL).lef: $(BUILD_DIR)/views/$(LEVEL)_slow.lib ;
+# The base layout is written by the eco stage.
+$(BUILD_DIR)/eco/base/$(LEVEL).odb: $(database.eco) ;
 
 # Equivalence of the last netlist with the RTL. eqcheck refuses paths through a link and inputs
 # in its working folder, so it runs in the real build folder with its inputs one folder below.
@@ -186,16 +234,16 @@ endif
 equiv: export LIB_FILES = $(SLOW_LIB_FILES)
 equiv: export RTL_FILES := $(RTL_FILES)
 equiv: export SYNTH_BLACKBOXES ?=
-equiv: $(eqcheck_netlist)
+equiv: $(eqcheck_netlist) $(RESYNTH_NETLIST)
 	rm -rf $(eqcheck_dir)
-	$(call run,$(eqcheck_dir)/prepare.log,tools/eqcheck/prepare.sh $(eqcheck_netlist) $(BUILD_DIR)/synth/stages $(eqcheck_dir))
+	$(call run,$(eqcheck_dir)/prepare.log,tools/eqcheck/prepare.sh $(eqcheck_netlist) $(BUILD_DIR)/resynth/stages $(eqcheck_dir))
 	@echo "eqcheck --config job.yaml in $(eqcheck_dir)"
 	@cd $(eqcheck_dir) && { $(PIN) eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -20 eqcheck.out; exit $$status; }
 
 # GDS of the final layout: the kit's cells, and at the cluster the tile's own GDS, streamed
 # with KLayout. The technology file lists its LEFs relative to the DEF's folder.
 gds_lefs.viq_tile := $(TECH_LEF) $(SC_LEFS)
-gds_lefs.viq_cluster := $(TECH_LEF) $(SC_LEFS) $(TILE_VIEWS)/viq_tile.lef
+gds_lefs.viq_cluster := $(TECH_LEF) $(SC_LEFS) $(FINAL_TILE_VIEWS)/viq_tile.lef
 gds_cells.viq_tile := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 gds_cells.viq_cluster := $(gds_cells.viq_tile) $(BUILD)/viq_tile/final/viq_tile.gds
 
