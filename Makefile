@@ -75,11 +75,13 @@ docs:
 # and the project's own checks. Every step runs; the target fails if any of them failed.
 .PHONY: signoff layout-tile layout-cluster power-sources
 
+# Each level's layout starts from its committed base netlist; resynth is the RTL's own
+# synthesis, which sign-off's equivalence check compares the final netlist with.
 layout-tile:
-	+$(call level,viq_tile) final gds views
+	+$(call level,viq_tile) final gds views resynth
 
 layout-cluster: layout-tile
-	+$(call level,viq_cluster) final gds
+	+$(call level,viq_cluster) final gds resynth
 
 # The committed bump feed points must be those of the layout just built.
 power-sources: SHELL := /bin/bash

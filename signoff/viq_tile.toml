@@ -3,9 +3,18 @@ design = "designs/viq_tile.json"
 patience = 2
 
 [files]
-synth = "build/viq_tile/synth/viq_tile.v"
+# The RTL synthesized anew: the layout starts from the committed netlist of release 1.1
+# (flow/viq_tile/base.v), and the eco stage makes the change of release 1.2 in metal.
+synth = "build/viq_tile/resynth/viq_tile.v"
 def = "build/viq_tile/final/viq_tile.def"
 gds = "build/viq_tile/final/viq_tile.gds"
+
+# Release 1.2 is a metal-only ECO on the layout of release 1.1, which the eco stage writes
+# ahead of its metal-only steps.
+[frozen]
+start = "build/viq_tile/eco/base/viq_tile.odb"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.2 rewires spare cells of release 1.1 and routes the changed nets; no cell is added, removed, moved or resized, and the ports, pins, outline and clock tree stay as they were"
 
 [[mode]]
 name = "func"

@@ -46,14 +46,26 @@ proc write_stage {} {
   write_def $::env(STAGE_OUT)/$::level.def
 }
 
+# The layout ahead of the eco stage's metal-only steps, with its extracted parasitics, in
+# STAGE_OUT/base: the base release's layout, which the frozen check starts from
+proc write_base {} {
+  set folder $::env(STAGE_OUT)/base
+  file mkdir $folder
+  write_db $folder/$::level.odb
+  extract_routed $::level $folder
+}
+
 # Extracted parasitics of the routed layout, read at both corners
 # The layout tool's own extractor read clock nets about 10% heavier than the
 # extractor that sign-off runs, on the same DEF, which moved hold at port
 # registers by several picoseconds. The extraction therefore runs in that
-# extractor, from the DEF written here.
-proc extract_routed {name} {
-  set def $::env(STAGE_OUT)/$name.def
-  set spef $::env(STAGE_OUT)/$name.spef
+# extractor, from the DEF written here (into the stage's folder, or the one given).
+proc extract_routed {name {folder ""}} {
+  if {$folder eq ""} {
+    set folder $::env(STAGE_OUT)
+  }
+  set def $folder/$name.def
+  set spef $folder/$name.spef
   write_def $def
   set lefs [concat $::env(TECH_LEF) $::env(SC_LEFS)]
   if {[info exists ::env(MACRO_LEFS)]} {
@@ -63,7 +75,7 @@ proc extract_routed {name} {
   set ::env(EXTRACT_DEF) $def
   set ::env(EXTRACT_SPEF) $spef
   exec openroad -no_splash -threads $::env(THREADS) -exit flow/lib/extract.tcl \
-    > $::env(STAGE_OUT)/$name.extract.log 2>@1
+    > $folder/$name.extract.log 2>@1
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }

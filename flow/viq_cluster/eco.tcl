@@ -2,6 +2,7 @@
 
 source flow/viq_cluster/setup.tcl
 source flow/lib/report.tcl
+source flow/lib/eco/spares.tcl
 read_stage
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -62,6 +63,18 @@ set_input_delay {*}$core_outside -min 0 $early_ports
 set_clock_uncertainty -hold 8 [get_pins -of_objects $port_registers -filter "name == CLK"]
 report_stage eco_hold
 
+# The layout of release 1.1, which the metal-only steps below start from
+set quiet_ports {disp_ready* ring_out_valid}
+write_base
+eco_report_ports $quiet_ports base
+
+# Metal-only steps
+# Release 1.2: disp_ready and ring_out_valid held at 0 while the chains shift
+source flow/viq_cluster/eco/quiet.tcl
+extract_routed $::level.quiet
+eco_report_ports $quiet_ports quiet
+
 # Routed checks and report
+check_placement
 report_stage eco
 write_stage

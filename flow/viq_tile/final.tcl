@@ -1,14 +1,11 @@
-# Tile final stage: fill, checks, layout and netlist for hand-off
+# Tile final stage: checks, layout and netlist for hand-off
 
 source flow/viq_tile/setup.tcl
 set ::clock_tree_built 1
 read_stage
 
-# Fill
-# Fillers only, of both Vt: decap cells placed after routing can break
-# spacing to wires.
+# The fill cells were placed in the eco stage, ahead of its metal-only steps.
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-filler_placement $fillers
 global_connect
 check_placement
 

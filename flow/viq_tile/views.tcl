@@ -7,9 +7,9 @@ foreach lib $::env(LIB_FILES) {
 }
 read_db $::env(STAGE_IN)/$::env(LEVEL).odb
 
-# Parasitics of the routed tile, as its last stage extracted them. Views of a placed tile,
+# Parasitics of the routed tile, as its last stage extracted them (eco/base: the base layout). Views of a placed tile,
 # which the early checks use, take estimated wires instead.
-if {[file tail $::env(STAGE_IN)] in {eco final}} {
+if {[file tail $::env(STAGE_IN)] in {eco base final}} {
   read_spef $::env(STAGE_IN)/$::env(LEVEL).spef
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
