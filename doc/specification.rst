@@ -1794,7 +1794,28 @@ ANDed the same way at the top, behind dispatch and the ring node. Without
 this, the outputs would follow the chain data and offer micro-ops to the
 pipes, acceptance to rename and responses to the ring master. The gate on
 ``iss_valid`` sits in the tile, so one change serves all eight instances.
-Each gate adds one AND stage to its output path.
+
+Release 1.2 makes this change in metal on the layout of release 1.1, with
+spare cells (*Spare cells*, *Metal-only change of release 1.2*). In the tile
+the spare NOR2 beside the ``iss_valid`` port buffer takes the issue
+register's inverted output and ``scan_en``, in place of the inverter that
+drove the buffer, so the port's path keeps one stage. At the top,
+``disp_ready`` and ``ring_out_valid`` each pass one or two spare gates ahead
+of their port buffers.
+
+The bench run ``+test=scan_quiet`` checks the gating at both levels. It
+enters shift mode twice from the middle of traffic, each time just after an
+edge at which ``iss_valid`` and ``disp_ready`` are both up, first with a
+status read and then with a configuration write in flight on the ring. Each
+shift lasts 400 cycles, with random data on ``scan_in`` and on the
+functional inputs. The three outputs are checked at 0 as ``scan_en`` rises,
+in every cycle of both clocks, whenever they change, and before ``scan_en``
+falls. Both resets are asserted as the shift ends, and traffic then resumes
+under the reference model. In RTL there are no chains and the registers run
+on through the shift, while on the final netlist they take the chain data,
+so the test assumes nothing about what they hold afterwards. Sign-off allows
+a bench twelve runs, so this test runs after ``+test=ring_reset`` in one of
+them (``+test=ring_reset+scan_quiet``).
 
 Sizing with ENTRIES
 -------------------

@@ -12,7 +12,7 @@ gds = "build/viq_tile/final/viq_tile.gds"
 # Release 1.2 is a metal-only ECO on the layout of release 1.1, which the eco stage writes
 # ahead of its metal-only steps.
 [frozen]
-start = "build/viq_tile/eco/base/viq_tile.odb"
+start = "build/viq_tile/eco/base/viq_tile.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "release 1.2 rewires spare cells of release 1.1 and routes the changed nets; no cell is added, removed, moved or resized, and the ports, pins, outline and clock tree stay as they were"
 

@@ -162,3 +162,39 @@ model-accuracy: $(foreach view,model flat,$(foreach mode,$(model_accuracy_modes)
   $(model_accuracy_corners:%=$(model_accuracy)/$(view)_$(mode)_%.txt))) tests/model_accuracy.py
 	@python3 tests/model_accuracy.py $(model_accuracy) > $(model_accuracy)/model_accuracy.rpt; \
 	  status=$$?; cat $(model_accuracy)/model_accuracy.rpt; exit $$status
+
+# Slack at the outputs that release 1.2's metal-only ECO gated, before (the eco stage's base
+# layout) and after (the final layout), in both modes at SS and FF, one layout tool session a
+# layout and mode; tests/eco_paths.py tabulates them.
+eco_paths_ports.viq_tile := iss_valid
+eco_paths_ports.viq_cluster := disp_ready* ring_out_valid
+eco_paths_layout.base = $(BUILD)/$(1)/eco/base/$(1)
+eco_paths_layout.final = $(BUILD)/$(1)/final/$(1)
+eco_paths_views.viq_cluster.base := $(BUILD)/viq_tile/base_views
+eco_paths_views.viq_cluster.final := $(BUILD)/viq_tile/views
+eco_paths_lib.slow := SS
+eco_paths_lib.fast := FF
+
+# $(call eco_paths_run,LEVEL,LAYOUT,MODE)
+define eco_paths_run
+$(BUILD)/$(1)/checks/eco_paths/$(2)_$(3).txt: $(call eco_paths_layout.$(2),$(1)).odb tests/eco_paths.tcl
+	@mkdir -p $$(dir $$@)
+	@echo "laypnr tests/eco_paths.tcl > $$(@:.txt=.log)"
+	@LAYOUT=$(call eco_paths_layout.$(2),$(1)).odb SPEF=$(call eco_paths_layout.$(2),$(1)).spef \
+	  SDC_FILE=flow/$(1)/$(3).sdc MODE=$(3) PORTS="$(eco_paths_ports.$(1))" \
+	  SLOW_LIB_FILES="$(call checks_libs,$(1),SS)" FAST_LIB_FILES="$(call checks_libs,$(1),FF)" \
+	  TILE_VIEWS="$(eco_paths_views.$(1).$(2))" REPORT=$$@ \
+	  $(checks_pin) laypnr -threads $(CHECKS_THREADS) -exit tests/eco_paths.tcl > $$(@:.txt=.log) 2>&1 \
+	  || { tail -20 $$(@:.txt=.log); rm -f $$@; exit 1; }
+endef
+
+# $(call eco_paths_level,LEVEL)
+define eco_paths_level
+.PHONY: eco-paths-$(checks_name.$(1))
+eco-paths-$(checks_name.$(1)): $(foreach layout,base final,$(foreach mode,func shift,$(BUILD)/$(1)/checks/eco_paths/$(layout)_$(mode).txt))
+	python3 tests/eco_paths.py --level $(1) $$^
+endef
+
+$(foreach level,viq_tile viq_cluster,$(foreach layout,base final,$(foreach mode,func shift,\
+  $(eval $(call eco_paths_run,$(level),$(layout),$(mode))))))
+$(foreach level,viq_tile viq_cluster,$(eval $(call eco_paths_level,$(level))))
