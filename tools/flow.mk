@@ -90,7 +90,6 @@ VIEW_CORNERS := slow fast typical
 # times it by the views of the tile's final layout.
 FINAL_TILE_VIEWS := $(BUILD)/viq_tile/views
 BASE_TILE_VIEWS := $(BUILD)/viq_tile/base_views
-export TILE_VIEWS := $(BASE_TILE_VIEWS)
 view_files = $(1)/viq_tile.lef $(VIEW_CORNERS:%=$(1)/viq_tile_%.lib)
 
 # $(call stamp,FILE,INPUT FILES,SETTINGS): write the hash of the inputs and settings into FILE if it changed
@@ -159,10 +158,12 @@ level_inputs.viq_cluster := $(call view_files,$(BASE_TILE_VIEWS))
 level_depends.viq_cluster := tile-base-views
 # The eco stage's metal-only steps are inputs of that stage alone.
 level_inputs.eco := $(wildcard flow/lib/eco/*.tcl flow/$(LEVEL)/eco/*.tcl)
+# A stage's TILE_VIEWS goes on its command line: a target's exported variable would also
+# reach the stages that make builds for it.
+stage_tile_views = $(if $(filter final,$(1)),$(FINAL_TILE_VIEWS),$(BASE_TILE_VIEWS))
 ifeq ($(LEVEL),viq_cluster)
 level_inputs.final := $(call view_files,$(FINAL_TILE_VIEWS))
 level_depends.final := tile-views
-$(database.final): export TILE_VIEWS = $(FINAL_TILE_VIEWS)
 endif
 
 define layout_stage
@@ -175,11 +176,11 @@ $(database.$(1)): export STAGE = $(1)
 $(database.$(1)): export STAGE_IN = $(BUILD_DIR)/$(previous.$(1))
 $(database.$(1)): export STAGE_OUT = $(BUILD_DIR)/$(1)
 $(database.$(1)): $(BUILD_DIR)/$(1)/inputs.md5
-	$$(call run,$(BUILD_DIR)/$(1)/$(LEVEL).log,laypnr -threads $(THREADS) -exit flow/$(LEVEL)/$(1).tcl)
+	$$(call run,$(BUILD_DIR)/$(1)/$(LEVEL).log,env TILE_VIEWS=$(call stage_tile_views,$(1)) laypnr -threads $(THREADS) -exit flow/$(LEVEL)/$(1).tcl)
 	@test -f $(BUILD_DIR)/$(1)/$(LEVEL).def || { echo "$(1) wrote no $(LEVEL).def"; exit 1; }
 	$(after.$(1))
 endef
-after.final = $$(call run,$(BUILD_DIR)/final/shift.rpt,laypnr -threads $(THREADS) -exit flow/lib/shift_report.tcl)
+after.final = $$(call run,$(BUILD_DIR)/final/shift.rpt,env TILE_VIEWS=$(FINAL_TILE_VIEWS) laypnr -threads $(THREADS) -exit flow/lib/shift_report.tcl)
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
 # The cluster places the tile by its hand-off views, which the tile's own flow keeps up to date.
