@@ -101,11 +101,16 @@ signoff: layout-cluster
 	$(MAKE) checks || status=1; \
 	exit $$status
 
-# Layout picture of the routed cluster for the README
+# Layout picture of the routed cluster for the README, and of the places that release 1.2's
+# metal-only ECO rewired in the tile and at the top
 .PHONY: picture
 picture: layout-cluster
 	klayout -zz -rd gds=$(BUILD)/viq_cluster/final/viq_cluster.gds -rd png=doc/images/viq_cluster.png \
 	  -rd width=640 -r flow/lib/picture.py
+	klayout -zz -rd gds=$(BUILD)/viq_tile/final/viq_tile.gds -rd png=doc/images/eco_tile_valid.png \
+	  -rd width=480 -rd window=0,8,16,26 -rd "marks=3.6,16.4,5.2,17.1;4.9,13.1,5.5,13.5" -r flow/lib/picture.py
+	klayout -zz -rd gds=$(BUILD)/viq_cluster/final/viq_cluster.gds -rd png=doc/images/eco_cluster_ready.png \
+	  -rd width=640 -rd window=0,108,48,124 -rd "marks=1.4,116.8,3.5,118.1;41.3,114.6,43.4,115.4" -r flow/lib/picture.py
 
 # The project's own checks of both levels' final layouts
 .PHONY: checks

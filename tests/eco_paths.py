@@ -48,7 +48,8 @@ def main():
     print()
     for heading in ("mode", "corner", "check", "port", "before (ps)", "after (ps)", "change (ps)"):
         print(f"   {'*' if heading == 'mode' else ' '} - {heading}")
-    for key in sorted(set(before) | set(after)):
+    order = {"slow": 0, "fast": 1, "setup": 0, "hold": 1}
+    for key in sorted(set(before) | set(after), key=lambda k: (k[0], order[k[1]], order[k[2]], k[3])):
         mode, corner, check, port = key
         old = before.get(key, (None, "-"))[0]
         new = after.get(key, (None, "-"))[0]
@@ -56,7 +57,7 @@ def main():
             print(f"eco paths: {port} lost its {check} path at {corner} in mode func", file=sys.stderr)
             faults += 1
         text = lambda value: "no path" if value is None else f"{value:+.1f}"
-        change = "" if old is None or new is None else f"{new - old:+.1f}"
+        change = "n/a" if old is None or new is None else f"{new - old:+.1f}"
         cells = (mode, "SS" if corner == "slow" else "FF", check, f"``{port}``", text(old), text(new), change)
         for index, cell in enumerate(cells):
             print(f"   {'*' if index == 0 else ' '} - {cell}")

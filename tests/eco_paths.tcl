@@ -23,7 +23,11 @@ read_sdc $::env(SDC_FILE)
 set report [open $::env(REPORT) w]
 puts $report "# mode corner check port slack_ps startpoint"
 set count 0
-foreach port [lsort [get_full_name [get_ports $::env(PORTS)]]] {
+set names {}
+foreach port [get_ports $::env(PORTS)] {
+  lappend names [get_full_name $port]
+}
+foreach port [lsort $names] {
   foreach corner {slow fast} {
     foreach delay {max min} {
       set check [expr {$delay eq "max" ? "setup" : "hold"}]

@@ -1,4 +1,6 @@
 # Layout picture of a GDS: klayout -zz -rd gds=FILE -rd png=FILE -rd width=PIXELS -r flow/lib/picture.py
+# With -rd window=X0,Y0,X1,Y1 (um), the picture shows that part of the layout, cells drawn in full,
+# and -rd marks=X0,Y0,X1,Y1;... outlines boxes in it.
 import pya
 
 # Cell outlines and the signal layers (GDS layer/datatype of the kit), lowest first. M8 and
@@ -30,7 +32,29 @@ for name, number, datatype, colour in colours:
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
+box = view.cellview(0).layout().top_cell().dbbox()
+try:
+    window
+except NameError:
+    window = ""
+if window:
+    x0, y0, x1, y1 = (float(value) for value in window.split(","))
+    box = pya.DBox(x0, y0, x1, y1)
+    view.zoom_box(box)
+# With -rd marks=X0,Y0,X1,Y1;... (um), each box is outlined in black.
+try:
+    marks
+except NameError:
+    marks = ""
+markers = []
+for mark in filter(None, marks.split(";")):
+    marker = pya.Marker(view)
+    marker.set(pya.DBox(*(float(value) for value in mark.split(","))))
+    marker.color = 0x000000
+    marker.frame_color = 0x000000
+    marker.line_width = 3
+    marker.dither_pattern = 1
+    markers.append(marker)
 
 pixels = int(width)
-box = view.cellview(0).layout().top_cell().dbbox()
 view.save_image(png, pixels, int(pixels * box.height() / box.width()))
