@@ -1393,6 +1393,60 @@ used is reported and passes. A fix picks its cells from the list, lifts
 dont_touch from each and from the tie net that it leaves, and rewires them.
 The committed list is then replaced by the new one.
 
+Metal-only change of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 holds ``iss_valid``, ``disp_ready`` and ``ring_out_valid`` at 0
+while ``scan_en`` is 1 (*Test*). It is made in metal on the layout of
+release 1.1. Each level's layout starts from the synthesized netlist of
+release 1.1, committed as ``flow/LEVEL/base.v``, and rebuilds that release's
+layout. The eco stage writes it to ``build/LEVEL/eco/base/`` once its repair
+rounds are done (the tile's fill is placed there too), and then rewires spare
+cells and routes the nets that changed. No instance is added, removed, moved
+or resized, so the base layers, the pins and the clock tree stay as they were.
+The cluster's stages up to ``eco`` take the tile's views from its base
+layout, as release 1.1 did. Its final stage, sign-off and the GDS take the
+tile of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 64
+
+   * - level
+     - spare cells
+     - change
+   * - tile
+     - ``spare_valid_nor2``
+     - NOR2 of the issue register's QN and the nearest net of the scan enable
+       tree. It drives the ``iss_valid`` port buffer in place of the inverter
+       from that QN, which keeps its place with its input on the group's
+       tie-low net and its output open. The port's path keeps one stage.
+   * - top
+     - ``spare_ready_inv0``, ``spare_ring_inv0``
+     - NOT ``scan_en`` for each group, from the nearest net of the scan
+       enable tree
+   * - top
+     - ``spare_ready_and2``, ``_ao22``, ``_inv1`` with ``_nor2``, ``_nand2``
+       with ``_xor2``
+     - one ``disp_ready`` bit each, ahead of its port buffer. The AO22 keeps
+       its second pair on the tie-low net, the NOR2 takes ``scan_en`` and
+       the bit inverted, and the XOR2 with one input on the group's tie-high
+       net inverts the NAND2. The two pairs go to the bits with the most
+       setup slack.
+   * - top
+     - ``spare_ring_and2``
+     - ``ring_out_valid`` ahead of its port buffer
+
+The dispatch logic inside the top keeps reading ``disp_ready`` ahead of the
+gate, so nothing else changes. The new nets are named ``eco_*``. The steps
+are ``flow/viq_tile/eco/quiet.tcl`` and ``flow/viq_cluster/eco/quiet.tcl``;
+``runs/eco_quiet.rst`` records the cells used, the nets routed again, the
+frozen check and the slack of the gated outputs before and after. The
+change uses one spare gate in each tile, whose group's tie-low net now also
+holds the old inverter's input, and nine spare gates of two groups at the
+top. The other 8 groups and 2 spare flops of the tile and 28 groups and 8
+spare flops of the top are untouched.
+
 Clocking
 --------
 
