@@ -67,9 +67,47 @@ read_sdc $::env(SDC_FILE)
 # conditional CLK to GCLK arcs true, and OpenSTA then drops the plain arc, which
 # is the only one with a rising table, so no rising edge reaches a gated register.
 # We hold the scan flops' SE pins at 1 instead and leave the gates' SE pins free.
+# Every other pin that scan_en reaches through the buffers of its tree is held at 1 too, as
+# sign-off's case analysis holds it: the gates of release 1.2 that hold iss_valid, disp_ready
+# and ring_out_valid at 0 in shift take it on such pins, and left free they would time
+# scan_en into those outputs.
+proc scan_enable_leaves {} {
+  set leaves {}
+  set frontier [list [get_ports scan_en]]
+  while {[llength $frontier] > 0} {
+    set from [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    set from_name [get_full_name $from]
+    foreach pin [get_fanout -from $from -flat -levels 1] {
+      if {[get_full_name $pin] eq $from_name || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set ref [get_property $cell ref_name]
+      if {[string match BUF* $ref] || [string match HB* $ref]} {
+        lappend frontier [get_pins -of_objects $cell -filter "direction == output"]
+      } elseif {![string match ICG* $ref]} {
+        lappend leaves $pin
+      }
+    }
+  }
+  return $leaves
+}
+
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
+  set leaves [scan_enable_leaves]
   set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
+  set other {}
+  foreach pin $leaves {
+    if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend other $pin
+    }
+  }
+  if {[llength $other] > 0} {
+    set_case_analysis 1 $other
+  }
+  note "scan_en held at 1 at [llength $leaves] pins of its tree, [llength $other] of them not on scan flops"
 }
 
 # Slack over every path, and over the paths between registers alone
