@@ -213,6 +213,15 @@ the reset synchronizers bypassed and lets the tester control the reset pins
 directly. In functional operation both must be driven to 0, since the cluster
 has no pull on them.
 
+From release 1.2, while ``scan_en`` is 1 the cluster holds every
+``iss_valid``, every ``disp_ready`` bit and ``ring_out_valid`` at 0, so the
+pipes, rename and the ring master see no transfer while the chains shift
+(``doc/interface.rst``, *Scan*). The gating is combinational from
+``scan_en``, which therefore reaches these outputs in the same cycle; the
+tile's timing model has an arc from ``scan_en`` to ``iss_valid``, and the
+chip's functional mode holds ``scan_en`` at 0. After a test, a core reset
+(and a ring reset for the ring side) comes before traffic resumes.
+
 No chain mixes clocks and the cluster has no lockup latches at its ports. If
 the chip joins chain 36 to a ``core_clk`` chain, or joins the cluster's chains
 to another block's, it must add a lockup latch at the join.
