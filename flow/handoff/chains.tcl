@@ -121,9 +121,10 @@ proc write_chains {file tile_chains_file} {
       incr tile_flops [llength [lindex $chain 1]]
     }
   }
+  # Spare flops (spare_*) are on no chain (doc/specification.rst, Spare cells).
   set expected 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       incr expected
     } elseif {[[$inst getMaster] isBlock]} {
       incr expected $tile_flops
