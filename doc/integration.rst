@@ -400,8 +400,8 @@ reference.
 The tile's models were compared with flat timing on every path across a
 tile's boundary inside the cluster, by port group, in both modes and at each
 corner (*Accuracy of the tile's timing model*, ``runs/model_accuracy.rst``,
-section *On the release 1.0.1 layouts*). The worst remaining optimism, model
-slack minus flat slack, is below.
+section *On the release 1.1 and 1.2 layouts*). The worst remaining optimism,
+model slack minus flat slack, on the layouts of release 1.2 is below.
 
 .. list-table::
    :header-rows: 1
@@ -410,18 +410,21 @@ slack minus flat slack, is below.
      - setup
      - hold
    * - SS
-     - 1.1 ps (``tag_*``)
-     - 2.1 ps (``scan_in``)
+     - 0.9 ps (``tag_*``)
+     - 7.5 ps (``free_count``)
    * - TT
-     - 1.3 ps (``tag_*``)
-     - 1.9 ps (``scan_in``)
+     - 1.1 ps (``tag_*``)
+     - 5.9 ps (``free_count``)
    * - FF
-     - 1.5 ps (``tag_*``)
-     - 2.3 ps (``scan_out``)
+     - 1.4 ps (``scan_en``)
+     - 5.3 ps (``free_count``)
 
-It comes from the tile's side of each boundary net, which the model holds as a
-pin capacitance. An integrator must therefore keep 2 ps of setup and 3 ps of
-hold, the worst difference rounded up, beyond what a model gives on every path
+Apart from ``free_count``, it comes from the tile's side of each boundary
+net, which the model holds as a pin capacitance, and stays under 2.0 ps of
+hold. At ``free_count`` flat timing leaves out the top's part of the net that
+the tile drives, so this figure is at least partly flat timing's; the record
+says what has not been examined. An integrator must keep 2 ps of setup and
+8 ps of hold, the worst difference rounded up, beyond what a model gives on every path
 that starts or ends at a tile's port, at every corner. The cluster's models
 take the tiles' arcs, so the same margins apply at the cluster's ports whose
 paths reach a tile directly: ``scan_in`` and ``scan_out`` of chains 0 to 31,

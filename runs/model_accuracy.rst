@@ -843,3 +843,43 @@ layouts), and the worst hold of a tile input in functional mode at FF is
 ``iss_credit`` at +9.12 ps with the model and +10.67 ps flat. The worst
 remaining optimism stays within the 2 ps of setup and 3 ps of hold that the
 integration notes ask an integrator to keep.
+
+On the release 1.1 and 1.2 layouts
+----------------------------------
+
+Release 1.1 rebuilt both levels with spare cells and was declared without
+this check. It was run on the layouts of both later releases with ``make
+model-accuracy CPUS=10-11,14 CHECKS_THREADS=1 -j3``: on release 1.1 as its
+clean run of baf461b built it, and on release 1.2 as commit 418d7c2 builds
+it (``runs/eco_quiet.rst``). The two tables agree within 0.4 ps on every row
+but the ``iss_*`` outputs' setup, where both views moved together by up to
+5.3 ps with the ECO's NOR2. Release 1.2::
+
+  largest optimism of the model
+    SS setup   +0.89 ps at tag input (func)
+    SS hold    +7.45 ps at free_count output (func)
+    TT setup   +1.13 ps at tag input (func)
+    TT hold    +5.93 ps at free_count output (func)
+    FF setup   +1.44 ps at scan_en input (shift)
+    FF hold    +5.28 ps at free_count output (func)
+
+Setup stays within the 2 ps that the integration notes ask for, but hold at
+``free_count`` exceeds their 3 ps since release 1.1: at SS the model reads
++98.38 ps and flat timing +90.93 ps, on ``u_tile0/free_count[4]`` into
+``u_dispatch.g_column[0].u_column.free_count_q[4]``. On the release 1.0.1
+layouts the model was 1.63 ps pessimistic on this group at FF.
+
+The two views launch from the same clock, and they part at the tile's
+output. The model sees 11.62 fF on ``u_tile0/free_count[4]``, the top's wire
+to ``_33205_/B`` and its pin. Flat timing sees 9.76 fF in all on the driving
+buffer ``u_tile0/output453``; the tile's own wire from that buffer to its pin
+is 9.22 fF of it, as the tile alone reads it. The top's part of the net is
+therefore missing from flat timing, which reads the tile's SPEF into each
+copy and the cluster's SPEF for the top, and the lighter load makes the
+buffer switch earlier. On this net the difference is flat timing's, and the
+model's figure is the likelier one. Whether flat timing drops the top's part
+of every net that a tile drives, and how much of the other groups' rows that
+accounts for, has not been examined.
+
+Until it has, the integration notes give 8 ps of hold (the 7.45 ps rounded
+up) beside 2 ps of setup.
