@@ -108,9 +108,9 @@ picture: layout-cluster
 	klayout -zz -rd gds=$(BUILD)/viq_cluster/final/viq_cluster.gds -rd png=doc/images/viq_cluster.png \
 	  -rd width=640 -r flow/lib/picture.py
 	klayout -zz -rd gds=$(BUILD)/viq_tile/final/viq_tile.gds -rd png=doc/images/eco_tile_valid.png \
-	  -rd width=480 -rd window=0,8,16,26 -rd "marks=3.6,16.4,5.2,17.1;4.9,13.1,5.5,13.5" -r flow/lib/picture.py
+	  -rd width=480 -rd window=0,8,16,26 -rd layers=M2,M3,M4 -rd "marks=3.6,16.4,5.2,17.1;4.9,13.1,5.5,13.5" -r flow/lib/picture.py
 	klayout -zz -rd gds=$(BUILD)/viq_cluster/final/viq_cluster.gds -rd png=doc/images/eco_cluster_ready.png \
-	  -rd width=640 -rd window=0,108,48,124 -rd "marks=1.4,116.8,3.5,118.1;41.3,114.6,43.4,115.4" -r flow/lib/picture.py
+	  -rd width=640 -rd window=0,108,48,124 -rd layers=M2,M3,M4 -rd "marks=1.4,116.8,3.5,118.1;41.3,114.6,43.4,115.4" -r flow/lib/picture.py
 
 # The project's own checks of both levels' final layouts
 .PHONY: checks

@@ -21,7 +21,15 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.load_layout(gds, 0)
 view.clear_layers()
+# With -rd layers=NAME,NAME..., only those layers and the cell outlines are drawn.
+try:
+    layers
+except NameError:
+    layers = ""
+shown = set(filter(None, layers.split(",")))
 for name, number, datatype, colour in colours:
+    if shown and name != "boundary" and name not in shown:
+        continue
     properties = pya.LayerPropertiesNode()
     properties.source = f"{number}/{datatype}@1"
     properties.name = name
