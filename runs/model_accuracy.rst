@@ -876,8 +876,12 @@ buffer ``u_tile0/output453``; the tile's own wire from that buffer to its pin
 is 9.22 fF of it, as the tile alone reads it. The top's part of the net is
 therefore missing from flat timing, which reads the tile's SPEF into each
 copy and the cluster's SPEF for the top, and the lighter load makes the
-buffer switch earlier. On this net the difference is flat timing's, and the
-model's figure is the likelier one. Whether flat timing drops the top's part
+buffer switch earlier. The tile alone, timed with the view's constraints, its
+derates and the clock pin's 83.58 ps slew, reaches the pin 255.77 ps after
+its clock edge with the top's 2.65 fF as the pin's load, and the model's arc
+gives 255.13 ps; flat timing reaches the AND2's input about 5 ps earlier than
+the model does. On this net the difference is flat timing's, and the model's
+figure is the likelier one. Whether flat timing drops the top's part
 of every net that a tile drives, and how much of the other groups' rows that
 accounts for, has not been examined.
 
