@@ -1,6 +1,39 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 rests on one ``make signoff CPUS=0-7`` from a clean clone of
+commit 418d7c2, with ``build/`` an empty folder. It ended with exit status
+0 after 98 minutes on 15 cores, with other runs on the cores
+that it left::
+
+  SIGNOFF PASS viq_tile: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS viq_cluster: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The flow rebuilt release 1.1's layouts from the committed netlists, wrote them
+to ``build/LEVEL/eco/base/`` and applied the metal-only ECO in the ``eco``
+stage. The final DEFs of both levels are byte-identical
+to those of the build that ``runs/eco_quiet.rst`` records. The clone stood
+outside the project's parent folder, so the lock check had nothing to compare
+there (N/A); it passed in the record runs of both levels from the working
+tree at 418d7c2, whose ``signoff/`` files are the same. Both sign-off runs matched the figures that
+``runs/signoff.csv`` holds for these layouts (the record check), and every
+project check passed: bump points, both floorplan checks, scan shift through
+4 and 37 chains, reset from X, flat timing in both modes at SS and FF at both
+levels, the SLVT share, both spare lists (the tile's NOR2 and the top's nine
+gates now used) and 29,711 top instances. The ECO, its frozen check and the
+gated outputs' slack are recorded in ``runs/eco_quiet.rst``.
+
+Not in the run: ``make handoff`` and ``make model-accuracy``. Both were run
+on the same layouts as commit 418d7c2 builds them, in the build of
+``runs/eco_quiet.rst``: ``make handoff-views-tile handoff-views-cluster
+CPUS=8-9,12-13`` passed in 59 s once the chain count left out the spare flops
+(1700892; it had stopped on the tile's two since release 1.1), and the model's
+accuracy is in ``runs/model_accuracy.rst``, section *On the release 1.1 and
+1.2 layouts*.
+
 Release 1.1
 -----------
 
