@@ -60,7 +60,7 @@
       "+test=flush",
       "+test=config",
       "+test=core_reset",
-      "+test=ring_reset+scan_quiet",
+      "+test=ring_reset",
       "+test=reset_sweep",
       "+test=status",
       "+test=random +seed=7"

@@ -1391,22 +1391,30 @@ Spare list
 cell is missing, has another master or has moved. A cell that has become
 used is reported and passes. A fix picks its cells from the list, lifts
 dont_touch from each and from the tie net that it leaves, and rewires them.
-The committed list is then replaced by the new one.
+The ECO's folder then keeps the list of its own layout
+(``eco/NAME/LEVEL_spares.txt``), which its checks compare with.
 
 Metal-only change of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 holds ``iss_valid``, ``disp_ready`` and ``ring_out_valid`` at 0
-while ``scan_en`` is 1 (*Test*). It is made in metal on the layout of
-release 1.1. Each level's layout starts from the synthesized netlist of
-release 1.1, committed as ``flow/LEVEL/base.v``, and rebuilds that release's
-layout. The eco stage writes it to ``build/LEVEL/eco/base/`` once its repair
-rounds are done (the tile's fill is placed there too), and then rewires spare
-cells and routes the nets that changed. No instance is added, removed, moved
-or resized, so the base layers, the pins and the clock tree stay as they were.
-The cluster's stages up to ``eco`` take the tile's views from its base
-layout, as release 1.1 did. Its final stage, sign-off and the GDS take the
-tile of release 1.2.
+while ``scan_en`` is 1 (*Test*). It is an ECO, made in metal, on the frozen
+design of release 1.1. The RTL in ``rtl/``, the testbench in ``tb/`` and the
+model are those of release 1.1, and the flow synthesizes that RTL and
+rebuilds release 1.1's layout up to its final stage. The change itself lives
+in ``eco/scan_quiet/``: ``rtl.patch`` and ``tb.patch``, which make applies to
+a copy of the sources in ``build/eco/scan_quiet/``, a design file for that
+copy, and one layout script a level. The frozen RTL with the patch applied is
+what release 1.2 implements, and the function described in this document and
+in the interface is that of release 1.2.
+
+The ECO's layout stage reads the frozen design's final database, rewires spare
+cells and routes the nets that changed. It writes its own database, DEF, GDS,
+netlist and parasitics, and for the tile its own views, to
+``build/LEVEL/scan_quiet/``, beside the frozen design's. No instance is
+added, removed, moved or resized, so the base layers, the pins and the clock
+tree stay as they were. The cluster's frozen stages take the views of the
+tile's frozen layout, and the cluster's ECO takes the tile's ECO views and GDS.
 
 .. list-table::
    :header-rows: 1
@@ -1439,13 +1447,22 @@ tile of release 1.2.
 
 The dispatch logic inside the top keeps reading ``disp_ready`` ahead of the
 gate, so nothing else changes. The new nets are named ``eco_*``. The steps
-are ``flow/viq_tile/eco/quiet.tcl`` and ``flow/viq_cluster/eco/quiet.tcl``;
-``runs/eco_quiet.rst`` records the cells used, the nets routed again, the
+are ``eco/scan_quiet/viq_tile.tcl`` and ``eco/scan_quiet/viq_cluster.tcl``,
+and ``runs/eco_quiet.rst`` records the cells used, the nets routed again, the
 frozen check and the slack of the gated outputs before and after. The
 change uses one spare gate in each tile, whose group's tie-low net now also
 holds the old inverter's input, and nine spare gates of two groups at the
 top. The other 8 groups and 2 spare flops of the tile and 28 groups and 8
 spare flops of the top are untouched.
+
+The frozen design and the ECO are signed off apart. ``signoff/viq_tile.toml``
+and ``signoff/viq_cluster.toml`` judge the frozen design's layouts.
+``signoff/viq_tile_scan_quiet.toml`` and ``signoff/viq_cluster_scan_quiet.toml``
+judge the ECO's, with the same limits and settings, a frozen table that starts
+from the frozen design's final DEF, and the ECO's own targets: no cell added,
+removed, resized or moved, no net routed again beyond those that the script
+rewires (4 in the tile, 20 at the top), and the ``scan_quiet`` test checking
+the outputs in at least 800 core cycles and 100 ring cycles of shift.
 
 Clocking
 --------

@@ -71,8 +71,6 @@ module viq_cluster
   logic [TILES-1:0][COUNT_BITS-1:0] free_count;
   logic [TILES-1:0] tile_rst_n;
   logic [TILES-1:0] tile_iss_valid;
-  logic [SLOTS-1:0] dispatch_ready;
-  logic ring_valid;
   logic [TILES-1:0][COUNT_BITS-1:0] occupancy;
 
   logic [TILES-1:0] cfg_enable;
@@ -139,7 +137,7 @@ module viq_cluster
     .scan_en      (scan_en),
     .disp_valid   (disp_valid),
     .disp_uop     (disp_uop),
-    .disp_ready   (dispatch_ready),
+    .disp_ready   (disp_ready),
     .cfg_enable   (cfg_enable),
     .cfg_limit    (cfg_limit),
     .cfg_ready    (cfg_ready),
@@ -171,7 +169,7 @@ module viq_cluster
     .ring_reset_n   (ring_reset_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_valid),
+    .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .core_clk       (core_clk),
     .rst_n          (ring_core_reset_n),
@@ -183,10 +181,6 @@ module viq_cluster
     .cfg_ready      (cfg_ready),
     .cfg_load       (cfg_load)
   );
-
-  // Rename and the ring master see no acceptance and no response while the chains shift
-  assign disp_ready = dispatch_ready & {SLOTS{~scan_en}};
-  assign ring_out_valid = ring_valid & ~scan_en;
 
   // Issue valid. The tiles take their reset at a later edge, so the synchronizer output
   // closes the links at once when a core reset starts.

@@ -79,7 +79,6 @@ module viq_tile
   ready_t [ENTRIES-1:0]          local_wake;
   ready_t [1:0]                  write_wake;
   logic                          local_valid;
-  logic                          select_valid;
   preg_t                         local_preg;
   preg_t [1:0][2:0]              write_base;
   logic [1:0][2:0][1:0]          write_size;
@@ -145,12 +144,9 @@ module viq_tile
     .grant            (grant),
     .local_valid      (local_valid),
     .local_preg       (local_preg),
-    .iss_valid        (select_valid),
+    .iss_valid        (iss_valid),
     .iss_payload      (iss_payload)
   );
-
-  // The issue link offers nothing while the chains shift, whatever the issue register holds
-  assign iss_valid = select_valid & ~scan_en;
 
   // Scan chains are stitched in the layout
   assign scan_out = '0;

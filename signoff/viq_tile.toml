@@ -1,107 +1,9 @@
-include = "signoff/viq_tile.limits.toml"
+# Frozen design of the tile: the layout of release 1.1
+include = ["signoff/viq_tile.limits.toml", "signoff/viq_tile.settings.toml"]
 design = "designs/viq_tile.json"
 patience = 2
 
 [files]
-# The RTL synthesized anew: the layout starts from the committed netlist of release 1.1
-# (flow/viq_tile/base.v), and the eco stage makes the change of release 1.2 in metal.
-synth = "build/viq_tile/resynth/viq_tile.v"
+synth = "build/viq_tile/synth/viq_tile.v"
 def = "build/viq_tile/final/viq_tile.def"
 gds = "build/viq_tile/final/viq_tile.gds"
-
-# Release 1.2 is a metal-only ECO on the layout of release 1.1, which the eco stage writes
-# ahead of its metal-only steps.
-[frozen]
-start = "build/viq_tile/eco/base/viq_tile.def"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.2 rewires spare cells of release 1.1 and routes the changed nets; no cell is added, removed, moved or resized, and the ports, pins, outline and clock tree stay as they were"
-
-[[mode]]
-name = "func"
-sdc = ["flow/viq_tile/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/viq_tile/shift.sdc"]
-
-# Port budgets of the tile, derived from the cluster's: spine registers at the inner edge,
-# issue link through port buffers in the outer channel
-[[timing.port]]
-name = "core_clk"
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "iss_credit"
-modes = ["func"]
-input_ns = [0.0, 0.75]
-driver = "BUFx2_ASAP7_75t_L"
-
-[[timing.port]]
-name = "iss_*"
-modes = ["func"]
-output_ns = [0.0, 0.725]
-load_ff = 5
-
-[[timing.port]]
-name = "free_count*"
-modes = ["func"]
-output_ns = [0.0, 0.3]
-load_ff = 10
-
-[[timing.port]]
-name = "core_rst_n"
-modes = ["func"]
-input_ns = [0.0, 0.3]
-driver = "BUFx2_ASAP7_75t_L"
-
-[[timing.port]]
-name = "wr*"
-modes = ["func"]
-input_ns = [0.0, 0.3]
-driver = "BUFx2_ASAP7_75t_L"
-
-[[timing.port]]
-name = "tag_*"
-modes = ["func"]
-input_ns = [0.0, 0.3]
-driver = "BUFx2_ASAP7_75t_L"
-
-[[timing.port]]
-name = "flush_*"
-modes = ["func"]
-input_ns = [0.0, 0.3]
-driver = "BUFx2_ASAP7_75t_L"
-
-[[timing.port]]
-name = "cfg_credits*"
-modes = ["func"]
-input_ns = [0.0, 0.3]
-driver = "BUFx2_ASAP7_75t_L"
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.3]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_pct = [0, 40]
-output_pct = [0, 40]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 5
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout swaps the flops for scan flops after the floorplan and stitches the chains after global placement"
-
-# Mutants
-[[mutants.keep]]
-module = "viq_clock_gate"
-reason = "the wrapper holds the kit's clock-gate cell, whose latch must be simulated with the kit's model so that gated registers sample on the same edge as the rest"

@@ -46,15 +46,6 @@ proc write_stage {} {
   write_def $::env(STAGE_OUT)/$::level.def
 }
 
-# The layout ahead of the eco stage's metal-only steps, with its extracted parasitics, in
-# STAGE_OUT/base: the base release's layout, which the frozen check starts from
-proc write_base {} {
-  set folder $::env(STAGE_OUT)/base
-  file mkdir $folder
-  write_db $folder/$::level.odb
-  extract_routed $::level $folder
-}
-
 # Extracted parasitics of the routed layout, read at both corners
 # The layout tool's own extractor read clock nets about 10% heavier than the
 # extractor that sign-off runs, on the same DEF, which moved hold at port

@@ -4,7 +4,7 @@ source flow/viq_tile/setup.tcl
 set ::clock_tree_built 1
 read_stage
 
-# The fill cells were placed in the eco stage, ahead of its metal-only steps.
+# The fill cells were placed in the repair stage.
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement

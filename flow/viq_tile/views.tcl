@@ -7,10 +7,10 @@ foreach lib $::env(LIB_FILES) {
 }
 read_db $::env(STAGE_IN)/$::env(LEVEL).odb
 
-# Parasitics of the routed tile, as its last stage extracted them (eco/base: the base layout). Views of a placed tile,
+# Parasitics of the routed tile, as its stage extracted them. Views of a placed tile,
 # which the early checks use, take estimated wires instead.
-if {[file tail $::env(STAGE_IN)] in {eco base final}} {
-  read_spef $::env(STAGE_IN)/$::env(LEVEL).spef
+if {$::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement

@@ -1,4 +1,5 @@
-# Release 1.2, metal only: every disp_ready and ring_out_valid are 0 while scan_en is 1
+# Cluster, release 1.2 as a metal-only ECO on the frozen layout: every disp_ready and
+# ring_out_valid are 0 while scan_en is 1
 #
 # Each port's buffer takes its signal through a gate of the spare group beside it, whose other
 # input is the scan enable from the nearest net of its tree, through the group's first inverter
@@ -9,6 +10,24 @@
 # with one input on the group's tie-high net inverts. The last two take two gate delays, and
 # go to the ports with the most setup slack.
 # ring_out_valid: the AND2 of the group spare_ring.
+
+source flow/viq_cluster/setup.tcl
+source flow/lib/report.tcl
+source flow/viq_cluster/clock.tcl
+source eco/rewire.tcl
+read_stage
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(STAGE_IN)/$::level.spef
+}
+
+# Layers of the routing stage
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+set quiet_ports {disp_ready* ring_out_valid}
+eco_report_ports $quiet_ports frozen
 
 set block [ord::get_db_block]
 
@@ -110,3 +129,21 @@ eco_route
 foreach inst [concat [$block findInst spare_ready_inv0] [$block findInst spare_ring_inv0] $gates] {
   eco_record $inst
 }
+
+# Checks
+check_placement
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+detailed_route -check_only -output_drc $::env(STAGE_OUT)/final_drc.rpt
+
+# The router's patches are lost in extraction, so the layout is written first.
+write_stage
+write_verilog $::env(STAGE_OUT)/$::env(LEVEL).v
+
+# Extracted timing
+extract_routed $::level
+eco_report_ports $quiet_ports eco
+report_clock_spread [liberty_clock_tree_path $::env(TILE_VIEWS)/viq_tile_slow.lib]
+report_clock_latency -include_internal_latency
+report_stage $::env(STAGE)

@@ -1,8 +1,7 @@
-# Cluster ECO stage: every change to the routed database, one step after another
+# Cluster repair stage: hold and limits on the extracted wires
 
 source flow/viq_cluster/setup.tcl
 source flow/lib/report.tcl
-source flow/lib/eco/spares.tcl
 read_stage
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -61,20 +60,9 @@ set_input_delay {*}$core_outside -min -10 $early_ports
 repair_routed 0.0 3 $fill_cells
 set_input_delay {*}$core_outside -min 0 $early_ports
 set_clock_uncertainty -hold 8 [get_pins -of_objects $port_registers -filter "name == CLK"]
-report_stage eco_hold
-
-# The layout of release 1.1, which the metal-only steps below start from
-set quiet_ports {disp_ready* ring_out_valid}
-write_base
-eco_report_ports $quiet_ports base
-
-# Metal-only steps
-# Release 1.2: disp_ready and ring_out_valid held at 0 while the chains shift
-source flow/viq_cluster/eco/quiet.tcl
-extract_routed $::level.quiet
-eco_report_ports $quiet_ports quiet
+report_stage repair_hold
 
 # Routed checks and report
 check_placement
-report_stage eco
+report_stage repair
 write_stage
