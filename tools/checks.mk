@@ -1,6 +1,10 @@
-# Checks of the final layouts beside sign-off: scan shift, reset from X, flat timing, SLVT share, spare cells
+# Checks of the routed layouts beside sign-off: scan shift, reset from X, flat timing, SLVT share,
+# spare cells. CHECKS_LAYOUT names the layouts: final (the frozen design) or the ECO's folder.
+# Each level's reports go to BUILD/LEVEL/CHECKS_LAYOUT/checks.
 
 BUILD ?= build
+ECO ?= scan_quiet
+CHECKS_LAYOUT ?= final
 FLOW_HOME ?= /opt/orfs/flow
 CHECKS_THREADS ?= 2
 INSERTION_LIMIT_PS ?= 595
@@ -26,32 +30,39 @@ checks_block.viq_tile :=
 checks_block.viq_cluster := viq_tile
 checks_define.viq_tile :=
 checks_define.viq_cluster := -D CLUSTER
-checks_tile := $(BUILD)/viq_tile/final/viq_tile
+checks_layout = $(BUILD)/$(1)/$(CHECKS_LAYOUT)/$(1)
+checks_tile := $(call checks_layout,viq_tile)
+checks_cluster := $(call checks_layout,viq_cluster)
 checks_netlists.viq_tile := $(checks_tile).v
-checks_netlists.viq_cluster := $(BUILD)/viq_cluster/final/viq_cluster.v $(checks_tile).v
+checks_netlists.viq_cluster := $(checks_cluster).v $(checks_tile).v
 checks_spefs.viq_tile := $(checks_tile).spef
-checks_spefs.viq_cluster := $(BUILD)/viq_cluster/final/viq_cluster.spef $(checks_tile).spef
+checks_spefs.viq_cluster := $(checks_cluster).spef $(checks_tile).spef
+checks_tile_views.final := $(BUILD)/viq_tile/views
+checks_tile_views.$(ECO) := $(BUILD)/viq_tile/$(ECO)/views
+checks_tile_views := $(checks_tile_views.$(CHECKS_LAYOUT))
+checks_spare_list.final = flow/$(1)/spares.txt
+checks_spare_list.$(ECO) = eco/$(ECO)/$(1)_spares.txt
 
 # $(call checks_timing,LEVEL,MODE,CORNER)
 define checks_timing
 flat-timing-$(checks_name.$(1))-$(2)-$(3): $(checks_netlists.$(1)) $(checks_spefs.$(1))
-	@mkdir -p $(BUILD)/$(1)/checks
-	@echo "sta tests/flat_timing.tcl > $(BUILD)/$(1)/checks/flat_$(2)_$(3).log"
+	@mkdir -p $(BUILD)/$(1)/$(CHECKS_LAYOUT)/checks
+	@echo "sta tests/flat_timing.tcl > $(BUILD)/$(1)/$(CHECKS_LAYOUT)/checks/flat_$(2)_$(3).log"
 	@LEVEL=$(1) MODE=$(2) CORNER=$(3) SIGNOFF_MODE=$(2) SDC_FILE=flow/$(1)/$(2).sdc \
 	  NETLISTS="$(checks_netlists.$(1))" SPEF_FILE=$(word 1,$(checks_spefs.$(1))) \
 	  BLOCK="$(checks_block.$(1))" BLOCK_SPEF="$(word 2,$(checks_spefs.$(1)))" \
 	  LIB_FILES="$(call checks_libs,$(1),$(checks_corner_lib.$(3)))" \
 	  INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
-	  REPORT=$(BUILD)/$(1)/checks/flat_$(2)_$(3).rpt \
+	  REPORT=$(BUILD)/$(1)/$(CHECKS_LAYOUT)/checks/flat_$(2)_$(3).rpt \
 	  sta -no_splash -threads $(CHECKS_THREADS) -exit tests/flat_timing.tcl \
-	  > $(BUILD)/$(1)/checks/flat_$(2)_$(3).log 2>&1 \
-	  || { grep -v '^Warning' $(BUILD)/$(1)/checks/flat_$(2)_$(3).log | tail -20; exit 1; }
-	@cat $(BUILD)/$(1)/checks/flat_$(2)_$(3).rpt
+	  > $(BUILD)/$(1)/$(CHECKS_LAYOUT)/checks/flat_$(2)_$(3).log 2>&1 \
+	  || { grep -v '^Warning' $(BUILD)/$(1)/$(CHECKS_LAYOUT)/checks/flat_$(2)_$(3).log | tail -20; exit 1; }
+	@cat $(BUILD)/$(1)/$(CHECKS_LAYOUT)/checks/flat_$(2)_$(3).rpt
 endef
 
 # $(call checks_level,LEVEL)
 define checks_level
-$(1)_checks := $(BUILD)/$(1)/checks
+$(1)_checks := $(BUILD)/$(1)/$(CHECKS_LAYOUT)/checks
 $(1)_timing := $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-$(checks_name.$(1))-$(mode)-$(corner)))
 
 .PHONY: checks-$(checks_name.$(1)) scan-shift-$(checks_name.$(1)) reset-x-$(checks_name.$(1))
@@ -92,15 +103,15 @@ vt-share-$(checks_name.$(1)): $(checks_netlists.$(1))
 	@python3 tests/vt_share.py --top $(1) --limit $(SLVT_LIMIT_PCT) $(checks_netlists.$(1)) \
 	  > $$($(1)_checks)/vt_share.rpt 2>&1; status=$$$$?; cat $$($(1)_checks)/vt_share.rpt; exit $$$$status
 
-# Spare cells of the final layout, against the committed list
-$(BUILD)/$(1)/final/spares.txt: $(BUILD)/$(1)/final/$(1).odb tests/spare_list.tcl
+# Spare cells of the layout, against the committed list
+$$($(1)_checks)/spares.txt: $(call checks_layout,$(1)).odb tests/spare_list.tcl
 	@mkdir -p $$($(1)_checks)
 	@LAYOUT=$$< LIST=$$@ laypnr -exit tests/spare_list.tcl > $$($(1)_checks)/spare_list.log 2>&1 \
 	  || { tail -20 $$($(1)_checks)/spare_list.log; exit 1; }
 	@tail -1 $$($(1)_checks)/spare_list.log
 
-spares-$(checks_name.$(1)): $(BUILD)/$(1)/final/spares.txt
-	python3 tests/spare_check.py flow/$(1)/spares.txt $$<
+spares-$(checks_name.$(1)): $$($(1)_checks)/spares.txt
+	python3 tests/spare_check.py $(call checks_spare_list.$(CHECKS_LAYOUT),$(1)) $$<
 endef
 
 $(foreach level,viq_tile viq_cluster,$(eval $(call checks_level,$(level))))
@@ -111,29 +122,28 @@ $(foreach level,viq_tile viq_cluster,$(foreach mode,func shift,$(foreach corner,
 TOP_INSTANCE_LIMIT ?= 30000
 .PHONY: instances-cluster
 checks-cluster: instances-cluster
-instances-cluster: $(BUILD)/viq_cluster/final/viq_cluster.odb
-	@mkdir -p $(BUILD)/viq_cluster/checks
+instances-cluster: $(checks_cluster).odb
+	@mkdir -p $(viq_cluster_checks)
 	@LAYOUT=$< INSTANCE_LIMIT=$(TOP_INSTANCE_LIMIT) laypnr -exit tests/instance_kinds.tcl \
-	  > $(BUILD)/viq_cluster/checks/instances.log 2>&1; status=$$?; \
-	  grep -v '^read\|^\[\|generated-by' $(BUILD)/viq_cluster/checks/instances.log; exit $$status
+	  > $(viq_cluster_checks)/instances.log 2>&1; status=$$?; \
+	  grep -v '^read\|^\[\|generated-by' $(viq_cluster_checks)/instances.log; exit $$status
 
 # Tile's timing model against flat timing at the tile's ports, one sta session a view,
 # mode and corner. The flat session reads the constraints as the model session wrote them.
 # Run alone or with -j 2 at CHECKS_THREADS=2 to stay on four cores.
 checks_corner_lib.typical := TT
 checks_pin := $(if $(CPUS),taskset -c $(CPUS))
-model_accuracy := $(BUILD)/viq_cluster/checks/model_accuracy
+model_accuracy := $(BUILD)/viq_cluster/$(CHECKS_LAYOUT)/checks/model_accuracy
 model_accuracy_corners := slow typical fast
 model_accuracy_modes := func shift
-model_accuracy_inputs := tests/model_accuracy.tcl $(BUILD)/viq_cluster/final/viq_cluster.v \
-  $(BUILD)/viq_cluster/final/viq_cluster.spef
+model_accuracy_inputs := tests/model_accuracy.tcl $(checks_cluster).v $(checks_cluster).spef
 
 # $(call model_accuracy_run,VIEW,MODE,CORNER,LIB_FILES,NETLISTS,BLOCK_SPEF,SDC_FILE)
 define model_accuracy_run
 	@mkdir -p $(model_accuracy)
 	@echo "sta tests/model_accuracy.tcl > $(model_accuracy)/$(1)_$(2)_$(3).log"
 	@VIEW=$(1) MODE=$(2) CORNER=$(3) LEVEL=viq_cluster BLOCK=viq_tile LIB_FILES="$(4)" NETLISTS="$(5)" \
-	  SPEF_FILE=$(BUILD)/viq_cluster/final/viq_cluster.spef BLOCK_SPEF="$(6)" SDC_FILE=$(7) \
+	  SPEF_FILE=$(checks_cluster).spef BLOCK_SPEF="$(6)" SDC_FILE=$(7) \
 	  SDC_OUT=$(model_accuracy)/model_$(2)_$(3).sdc OUT=$(model_accuracy)/$(1)_$(2)_$(3).txt \
 	  $(checks_pin) sta -no_splash -threads $(CHECKS_THREADS) -exit tests/model_accuracy.tcl \
 	  > $(model_accuracy)/$(1)_$(2)_$(3).log 2>&1 \
@@ -143,10 +153,10 @@ endef
 # $(call model_accuracy_sessions,MODE,CORNER)
 define model_accuracy_sessions
 $(model_accuracy)/model_$(1)_$(2).txt: $(model_accuracy_inputs) flow/viq_cluster/$(1).sdc \
-  $(BUILD)/viq_tile/views/viq_tile_$(2).lib
+  $(checks_tile_views)/viq_tile_$(2).lib
 	$$(call model_accuracy_run,model,$(1),$(2),\
-	  $(call checks_libs,viq_cluster,$(checks_corner_lib.$(2))) $(BUILD)/viq_tile/views/viq_tile_$(2).lib,\
-	  $(BUILD)/viq_cluster/final/viq_cluster.v,,flow/viq_cluster/$(1).sdc)
+	  $(call checks_libs,viq_cluster,$(checks_corner_lib.$(2))) $(checks_tile_views)/viq_tile_$(2).lib,\
+	  $(checks_cluster).v,,flow/viq_cluster/$(1).sdc)
 
 $(model_accuracy)/flat_$(1)_$(2).txt: $(model_accuracy)/model_$(1)_$(2).txt $(model_accuracy_inputs) \
   $(checks_tile).v $(checks_tile).spef
@@ -163,21 +173,21 @@ model-accuracy: $(foreach view,model flat,$(foreach mode,$(model_accuracy_modes)
 	@python3 tests/model_accuracy.py $(model_accuracy) > $(model_accuracy)/model_accuracy.rpt; \
 	  status=$$?; cat $(model_accuracy)/model_accuracy.rpt; exit $$status
 
-# Slack at the outputs that release 1.2's metal-only ECO gated, before (the eco stage's base
-# layout) and after (the final layout), in both modes at SS and FF, one layout tool session a
-# layout and mode; tests/eco_paths.py tabulates them.
+# Slack at the outputs that the ECO gated, before (the frozen design's final layout) and after
+# (the ECO's layout), in both modes at SS and FF, one layout tool session a layout and mode;
+# tests/eco_paths.py tabulates them.
 eco_paths_ports.viq_tile := iss_valid
 eco_paths_ports.viq_cluster := disp_ready* ring_out_valid
-eco_paths_layout.base = $(BUILD)/$(1)/eco/base/$(1)
-eco_paths_layout.final = $(BUILD)/$(1)/final/$(1)
-eco_paths_views.viq_cluster.base := $(BUILD)/viq_tile/base_views
-eco_paths_views.viq_cluster.final := $(BUILD)/viq_tile/views
+eco_paths_layout.frozen = $(BUILD)/$(1)/final/$(1)
+eco_paths_layout.eco = $(BUILD)/$(1)/$(ECO)/$(1)
+eco_paths_views.viq_cluster.frozen := $(BUILD)/viq_tile/views
+eco_paths_views.viq_cluster.eco := $(BUILD)/viq_tile/$(ECO)/views
 eco_paths_lib.slow := SS
 eco_paths_lib.fast := FF
 
 # $(call eco_paths_run,LEVEL,LAYOUT,MODE)
 define eco_paths_run
-$(BUILD)/$(1)/checks/eco_paths/$(2)_$(3).txt: $(call eco_paths_layout.$(2),$(1)).odb tests/eco_paths.tcl
+$(BUILD)/$(1)/$(ECO)/checks/eco_paths/$(2)_$(3).txt: $(call eco_paths_layout.$(2),$(1)).odb tests/eco_paths.tcl
 	@mkdir -p $$(dir $$@)
 	@echo "laypnr tests/eco_paths.tcl > $$(@:.txt=.log)"
 	@LAYOUT=$(call eco_paths_layout.$(2),$(1)).odb SPEF=$(call eco_paths_layout.$(2),$(1)).spef \
@@ -191,10 +201,10 @@ endef
 # $(call eco_paths_level,LEVEL)
 define eco_paths_level
 .PHONY: eco-paths-$(checks_name.$(1))
-eco-paths-$(checks_name.$(1)): $(foreach layout,base final,$(foreach mode,func shift,$(BUILD)/$(1)/checks/eco_paths/$(layout)_$(mode).txt))
+eco-paths-$(checks_name.$(1)): $(foreach layout,frozen eco,$(foreach mode,func shift,$(BUILD)/$(1)/$(ECO)/checks/eco_paths/$(layout)_$(mode).txt))
 	python3 tests/eco_paths.py --level $(1) $$^
 endef
 
-$(foreach level,viq_tile viq_cluster,$(foreach layout,base final,$(foreach mode,func shift,\
+$(foreach level,viq_tile viq_cluster,$(foreach layout,frozen eco,$(foreach mode,func shift,\
   $(eval $(call eco_paths_run,$(level),$(layout),$(mode))))))
 $(foreach level,viq_tile viq_cluster,$(eval $(call eco_paths_level,$(level))))

@@ -7,19 +7,22 @@
 #   FLOW_HOME      OpenROAD-flow-scripts, which holds the ASAP7 platform
 #   EQCHECK_STAGE  stage whose netlist eqcheck proves against the RTL (place; synth also serves)
 #   VIEWS_STAGE    stage whose database the tile's views are written from (final; CI takes place)
-#   BASE_NETLIST   committed netlist that the layout starts from in place of a new synthesis
-#                  (flow/LEVEL/base.v, the netlist of release 1.1, if there is one; empty: none)
+#   ECO            the ECO on the frozen design, a folder of eco/ (scan_quiet)
 #
-# Stages: synth, floorplan, place, cts, shift, route, eco, final; views (tile); equiv.
-# With a base netlist, synth copies it, and resynth synthesizes the RTL for the equivalence
-# checks (without one, resynth synthesizes it a second time). The eco stage also writes the
-# layout before its metal-only steps into eco/base/: the layout of the base release, which the
-# cluster's stages up to eco place the tile by (base-views), and which sign-off's frozen check
-# starts from.
-# The shift stage repairs in scan shift mode behind the clock tree; the final stage also
-# reports shift-mode timing on the extracted wires (final/shift.rpt). The route stage ends
-# after detailed routing; every later change to the routed database is a step of eco.
-# A layout stage runs as `laypnr -exit flow/LEVEL/STAGE.tcl` from the project root with:
+# Frozen design: synth, floorplan, place, cts, shift, route, repair, final; gds; views (tile);
+# equiv. The shift stage repairs in scan shift mode behind the clock tree; the route stage ends
+# after detailed routing; the repair stage repairs hold and limits on the extracted wires and
+# fills; the final stage checks and writes the hand-off layout, and also reports shift-mode
+# timing on the extracted wires (final/shift.rpt). The cluster's stages place and time the
+# tile by the views of the tile's final layout.
+#
+# ECO: eco (layout), eco-gds, eco-views (tile), eco-synth, all in BUILD/LEVEL/ECO/. The ECO's
+# layout stage runs eco/ECO/LEVEL.tcl on the frozen design's final database; eco-synth
+# synthesizes the patched RTL in BUILD/eco/ECO/ (eco/eco.mk) for the equivalence checks. The
+# cluster's ECO times the tile by the views of the tile's ECO layout, and its GDS holds the
+# tile's ECO GDS.
+#
+# A layout stage runs as `laypnr -exit SCRIPT` from the project root with:
 #   LEVEL, STAGE        the level and the stage
 #   STAGE_IN            folder of the previous stage, holding LEVEL.odb and LEVEL.def
 #   STAGE_OUT           folder into which the stage writes LEVEL.odb and LEVEL.def
@@ -46,7 +49,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 CPUS ?=
 EQCHECK_STAGE ?= place
 VIEWS_STAGE ?= final
-BASE_NETLIST ?= $(wildcard flow/$(LEVEL)/base.v)
+include eco/eco.mk
 
 CONFIG := flow/$(LEVEL)/config.mk
 include $(CONFIG)
@@ -56,7 +59,8 @@ PIN := $(if $(CPUS),taskset -c $(CPUS))
 BUILD_DIR := $(BUILD)/$(LEVEL)
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan place cts shift route eco final views equiv tile-views gds
+.PHONY: FORCE synth floorplan place cts shift route repair final views equiv tile-views gds
+.PHONY: eco eco-gds eco-views eco-synth tile-eco-views
 
 # Platform
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -84,12 +88,13 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 export LEVEL
 export SDC_FILE := flow/$(LEVEL)/func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/synth/$(LEVEL).v
-RESYNTH_NETLIST := $(BUILD_DIR)/resynth/$(LEVEL).v
+ECO_DIR := $(BUILD_DIR)/$(ECO)
+ECO_DESIGN_JSON := eco/$(ECO)/$(LEVEL).json
+ECO_RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN_JSON))
+ECO_NETLIST := $(ECO_DIR)/synth/$(LEVEL).v
 VIEW_CORNERS := slow fast typical
-# The cluster places the tile by the views of the tile's base layout, and its final stage
-# times it by the views of the tile's final layout.
 FINAL_TILE_VIEWS := $(BUILD)/viq_tile/views
-BASE_TILE_VIEWS := $(BUILD)/viq_tile/base_views
+ECO_TILE_VIEWS := $(BUILD)/viq_tile/$(ECO)/views
 view_files = $(1)/viq_tile.lef $(VIEW_CORNERS:%=$(1)/viq_tile_%.lib)
 
 # $(call stamp,FILE,INPUT FILES,SETTINGS): write the hash of the inputs and settings into FILE if it changed
@@ -108,45 +113,35 @@ endef
 
 config_settings = $(foreach name,$(CONFIG_VARS),$(name)=$($(name)))
 
-# Synthesis of the RTL into a folder: $(call synthesis,FOLDER)
+# Synthesis of RTL into a folder: $(call synthesis,FOLDER,RTL FILES,DESIGN FILE,PREREQUISITES)
 define synthesis
-$(BUILD_DIR)/$(1)/inputs.md5: FORCE
-	$$(call stamp,$$@,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(SDC_FILE) $(CONFIG),$$(shell gatesyn --version) $$(config_settings))
+$(1)/inputs.md5: FORCE $(4)
+	$$(call stamp,$$@,$(2) $(3) tools/synth.tcl $(SDC_FILE) $(CONFIG),$$(shell gatesyn --version) $$(config_settings))
 
-$(BUILD_DIR)/$(1)/$(LEVEL).v: export SYNTH_OUT = $(BUILD_DIR)/$(1)
-$(BUILD_DIR)/$(1)/$(LEVEL).v: export RTL_FILES := $(RTL_FILES)
-$(BUILD_DIR)/$(1)/$(LEVEL).v: export LIB_FILES = $(SLOW_LIB_FILES)
-$(BUILD_DIR)/$(1)/$(LEVEL).v: export SYNTH_BLACKBOXES ?=
-$(BUILD_DIR)/$(1)/$(LEVEL).v: $(BUILD_DIR)/$(1)/inputs.md5
-	rm -rf $(BUILD_DIR)/$(1)/stages
-	$$(call run,$(BUILD_DIR)/$(1)/$(LEVEL).log,gatesyn tools/synth.tcl)
-	@cat $(BUILD_DIR)/$(1)/summary.rpt
+$(1)/$(LEVEL).v: export SYNTH_OUT = $(1)
+$(1)/$(LEVEL).v: export RTL_FILES := $(2)
+$(1)/$(LEVEL).v: export LIB_FILES = $(SLOW_LIB_FILES)
+$(1)/$(LEVEL).v: export SYNTH_BLACKBOXES ?=
+$(1)/$(LEVEL).v: $(1)/inputs.md5
+	rm -rf $(1)/stages
+	$$(call run,$(1)/$(LEVEL).log,gatesyn tools/synth.tcl)
+	@cat $(1)/summary.rpt
 endef
 
-.PHONY: resynth
 synth: $(SYNTH_NETLIST)
-resynth: $(RESYNTH_NETLIST)
-$(eval $(call synthesis,resynth))
-
-ifeq ($(BASE_NETLIST),)
-$(eval $(call synthesis,synth))
-else
-$(BUILD_DIR)/synth/inputs.md5: FORCE
-	$(call stamp,$@,$(BASE_NETLIST),base netlist)
-
-$(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.md5
-	cp $(BASE_NETLIST) $@
-endif
+eco-synth: $(ECO_NETLIST)
+$(eval $(call synthesis,$(BUILD_DIR)/synth,$(RTL_FILES),$(DESIGN_JSON)))
+$(eval $(call synthesis,$(ECO_DIR)/synth,$(ECO_RTL_FILES),$(ECO_DESIGN_JSON),$(ECO_COPY)/applied))
 
 # Layout stages
-STAGES := floorplan place cts shift route eco final
+STAGES := floorplan place cts shift route repair final
 previous.floorplan := synth
 previous.place := floorplan
 previous.cts := place
 previous.shift := cts
 previous.route := shift
-previous.eco := route
-previous.final := eco
+previous.repair := route
+previous.final := repair
 database.synth := $(SYNTH_NETLIST)
 $(foreach stage,$(STAGES),$(eval database.$(stage) := $(BUILD_DIR)/$(stage)/$(LEVEL).odb))
 
@@ -154,69 +149,84 @@ $(foreach stage,$(STAGES),$(eval database.$(stage) := $(BUILD_DIR)/$(stage)/$(LE
 stage_scripts := $(foreach name,$(STAGES) views,flow/$(LEVEL)/$(name).tcl)
 helper_scripts := $(filter-out $(stage_scripts),$(wildcard flow/lib/*.tcl flow/$(LEVEL)/*.tcl))
 level_inputs.viq_tile :=
-level_inputs.viq_cluster := $(call view_files,$(BASE_TILE_VIEWS))
-level_depends.viq_cluster := tile-base-views
-# The eco stage's metal-only steps are inputs of that stage alone.
-level_inputs.eco := $(wildcard flow/lib/eco/*.tcl flow/$(LEVEL)/eco/*.tcl)
-# A stage's TILE_VIEWS goes on its command line: a target's exported variable would also
-# reach the stages that make builds for it.
-stage_tile_views = $(if $(filter final,$(1)),$(FINAL_TILE_VIEWS),$(BASE_TILE_VIEWS))
-ifeq ($(LEVEL),viq_cluster)
-level_inputs.final := $(call view_files,$(FINAL_TILE_VIEWS))
-level_depends.final := tile-views
-endif
+level_inputs.viq_cluster := $(call view_files,$(FINAL_TILE_VIEWS))
+level_depends.viq_cluster := tile-views
+tile_views.viq_tile :=
+tile_views.viq_cluster := $(FINAL_TILE_VIEWS)
 
 define layout_stage
 $(1): $(database.$(1))
 
-$(BUILD_DIR)/$(1)/inputs.md5: FORCE $(database.$(previous.$(1))) $(level_depends.$(LEVEL)) $(level_depends.$(1))
-	$$(call stamp,$$@,$(database.$(previous.$(1))) flow/$(LEVEL)/$(1).tcl $(helper_scripts) $(wildcard flow/$(LEVEL)/*.sdc) $(CONFIG) $(level_inputs.$(LEVEL)) $(level_inputs.$(1)),$$(shell laypnr --version) $$(config_settings))
+$(BUILD_DIR)/$(1)/inputs.md5: FORCE $(database.$(previous.$(1))) $(level_depends.$(LEVEL))
+	$$(call stamp,$$@,$(database.$(previous.$(1))) flow/$(LEVEL)/$(1).tcl $(helper_scripts) $(wildcard flow/$(LEVEL)/*.sdc) $(CONFIG) $(level_inputs.$(LEVEL)),$$(shell laypnr --version) $$(config_settings))
 
 $(database.$(1)): export STAGE = $(1)
 $(database.$(1)): export STAGE_IN = $(BUILD_DIR)/$(previous.$(1))
 $(database.$(1)): export STAGE_OUT = $(BUILD_DIR)/$(1)
+$(database.$(1)): export TILE_VIEWS = $(tile_views.$(LEVEL))
 $(database.$(1)): $(BUILD_DIR)/$(1)/inputs.md5
-	$$(call run,$(BUILD_DIR)/$(1)/$(LEVEL).log,env TILE_VIEWS=$(call stage_tile_views,$(1)) laypnr -threads $(THREADS) -exit flow/$(LEVEL)/$(1).tcl)
+	$$(call run,$(BUILD_DIR)/$(1)/$(LEVEL).log,laypnr -threads $(THREADS) -exit flow/$(LEVEL)/$(1).tcl)
 	@test -f $(BUILD_DIR)/$(1)/$(LEVEL).def || { echo "$(1) wrote no $(LEVEL).def"; exit 1; }
 	$(after.$(1))
 endef
-after.final = $$(call run,$(BUILD_DIR)/final/shift.rpt,env TILE_VIEWS=$(FINAL_TILE_VIEWS) laypnr -threads $(THREADS) -exit flow/lib/shift_report.tcl)
+after.final = $$(call run,$(BUILD_DIR)/final/shift.rpt,laypnr -threads $(THREADS) -exit flow/lib/shift_report.tcl)
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
-# The cluster places the tile by its hand-off views, which the tile's own flow keeps up to date.
-.PHONY: tile-base-views base-views
-tile-views:
-	$(MAKE) -f tools/flow.mk LEVEL=viq_tile BUILD=$(BUILD) views
+# ECO stage on the frozen design's final database. Its script and the ECO's own helpers are
+# its inputs, with the frozen flow's scripts that it sources.
+eco_database := $(ECO_DIR)/$(LEVEL).odb
+eco_inputs.viq_tile :=
+eco_inputs.viq_cluster := $(call view_files,$(ECO_TILE_VIEWS))
+eco_depends.viq_tile :=
+eco_depends.viq_cluster := tile-eco-views
+eco_tile_views.viq_tile :=
+eco_tile_views.viq_cluster := $(ECO_TILE_VIEWS)
+eco: $(eco_database)
 
-tile-base-views:
-	$(MAKE) -f tools/flow.mk LEVEL=viq_tile BUILD=$(BUILD) base-views
+$(ECO_DIR)/inputs.md5: FORCE $(database.final) $(eco_depends.$(LEVEL))
+	$(call stamp,$@,$(database.final) eco/$(ECO)/$(LEVEL).tcl $(wildcard eco/*.tcl) $(helper_scripts) $(wildcard flow/$(LEVEL)/*.sdc) $(CONFIG) $(eco_inputs.$(LEVEL)),$(shell laypnr --version) $(config_settings))
+
+$(eco_database): export STAGE = $(ECO)
+$(eco_database): export STAGE_IN = $(BUILD_DIR)/final
+$(eco_database): export STAGE_OUT = $(ECO_DIR)
+$(eco_database): export TILE_VIEWS = $(eco_tile_views.$(LEVEL))
+$(eco_database): $(ECO_DIR)/inputs.md5
+	$(call run,$(ECO_DIR)/$(LEVEL).log,laypnr -threads $(THREADS) -exit eco/$(ECO)/$(LEVEL).tcl)
+	@test -f $(ECO_DIR)/$(LEVEL).def || { echo "$(ECO) wrote no $(LEVEL).def"; exit 1; }
+	$(call run,$(ECO_DIR)/shift.rpt,laypnr -threads $(THREADS) -exit flow/lib/shift_report.tcl)
+
+# The cluster places the tile by its hand-off views, which the tile's own flow keeps up to date.
+tile-views:
+	$(MAKE) -f tools/flow.mk LEVEL=viq_tile BUILD=$(BUILD) ECO=$(ECO) views
+
+tile-eco-views:
+	$(MAKE) -f tools/flow.mk LEVEL=viq_tile BUILD=$(BUILD) ECO=$(ECO) eco-views
 
 # Hand-off views, one session a corner, since a session with several corners gave the fast
-# view the slow clock-to-output. The slow session also writes the abstract.
-# $(call views_rule,FOLDER,DATABASE FOLDER): views of the database in the second folder
+# view the slow clock-to-output. The slow session also writes the abstract. Views of a routed
+# layout read its extracted parasitics; those of a placed one estimate them.
+# $(call views_rule,FOLDER,DATABASE FOLDER)
 define views_rule
-$(BUILD_DIR)/$(1)/inputs.md5: FORCE $(2)/$(LEVEL).odb
+$(1)/inputs.md5: FORCE $(2)/$(LEVEL).odb
 	$$(call stamp,$$@,$(2)/$(LEVEL).odb flow/$(LEVEL)/views.tcl $(SDC_FILE) $(CONFIG),$$(shell laypnr --version) $$(config_settings))
 
-$(BUILD_DIR)/$(1)/$(LEVEL)_slow.lib: export LIB_FILES = $(SLOW_LIB_FILES)
-$(BUILD_DIR)/$(1)/$(LEVEL)_fast.lib: export LIB_FILES = $(FAST_LIB_FILES)
-$(BUILD_DIR)/$(1)/$(LEVEL)_typical.lib: export LIB_FILES = $(TYPICAL_LIB_FILES)
-$(BUILD_DIR)/$(1)/$(LEVEL)_%.lib: export VIEW_CORNER = $$*
-$(BUILD_DIR)/$(1)/$(LEVEL)_%.lib: export STAGE_IN = $(2)
-$(BUILD_DIR)/$(1)/$(LEVEL)_%.lib: export STAGE_OUT = $(BUILD_DIR)/$(1)
-$(BUILD_DIR)/$(1)/$(LEVEL)_%.lib: $(BUILD_DIR)/$(1)/inputs.md5
-	$$(call run,$(BUILD_DIR)/$(1)/$(LEVEL)_$$*.log,laypnr -threads $(THREADS) -exit flow/$(LEVEL)/views.tcl)
+$(1)/$(LEVEL)_slow.lib: export LIB_FILES = $(SLOW_LIB_FILES)
+$(1)/$(LEVEL)_fast.lib: export LIB_FILES = $(FAST_LIB_FILES)
+$(1)/$(LEVEL)_typical.lib: export LIB_FILES = $(TYPICAL_LIB_FILES)
+$(1)/$(LEVEL)_%.lib: export VIEW_CORNER = $$*
+$(1)/$(LEVEL)_%.lib: export STAGE_IN = $(2)
+$(1)/$(LEVEL)_%.lib: export STAGE_OUT = $(1)
+$(1)/$(LEVEL)_%.lib: export VIEW_SPEF = $(if $(filter place,$(notdir $(2))),,$(2)/$(LEVEL).spef)
+$(1)/$(LEVEL)_%.lib: $(1)/inputs.md5
+	$$(call run,$(1)/$(LEVEL)_$$*.log,laypnr -threads $(THREADS) -exit flow/$(LEVEL)/views.tcl)
 
-$(BUILD_DIR)/$(1)/$(LEVEL).lef: $(BUILD_DIR)/$(1)/$(LEVEL)_slow.lib ;
+$(1)/$(LEVEL).lef: $(1)/$(LEVEL)_slow.lib ;
 endef
 
 views: $(BUILD_DIR)/views/$(LEVEL).lef $(VIEW_CORNERS:%=$(BUILD_DIR)/views/$(LEVEL)_%.lib)
-base-views: $(BUILD_DIR)/base_views/$(LEVEL).lef $(VIEW_CORNERS:%=$(BUILD_DIR)/base_views/$(LEVEL)_%.lib)
-$(eval $(call views_rule,views,$(BUILD_DIR)/$(VIEWS_STAGE)))
-$(eval $(call views_rule,base_views,$(BUILD_DIR)/eco/base))
-
-# The base layout is written by the eco stage.
-$(BUILD_DIR)/eco/base/$(LEVEL).odb: $(database.eco) ;
+eco-views: $(ECO_DIR)/views/$(LEVEL).lef $(VIEW_CORNERS:%=$(ECO_DIR)/views/$(LEVEL)_%.lib)
+$(eval $(call views_rule,$(BUILD_DIR)/views,$(BUILD_DIR)/$(VIEWS_STAGE)))
+$(eval $(call views_rule,$(ECO_DIR)/views,$(ECO_DIR)))
 
 # Equivalence of the last netlist with the RTL. eqcheck refuses paths through a link and inputs
 # in its working folder, so it runs in the real build folder with its inputs one folder below.
@@ -235,24 +245,27 @@ endif
 equiv: export LIB_FILES = $(SLOW_LIB_FILES)
 equiv: export RTL_FILES := $(RTL_FILES)
 equiv: export SYNTH_BLACKBOXES ?=
-equiv: $(eqcheck_netlist) $(RESYNTH_NETLIST)
+equiv: $(eqcheck_netlist) $(SYNTH_NETLIST)
 	rm -rf $(eqcheck_dir)
-	$(call run,$(eqcheck_dir)/prepare.log,tools/eqcheck/prepare.sh $(eqcheck_netlist) $(BUILD_DIR)/resynth/stages $(eqcheck_dir))
+	$(call run,$(eqcheck_dir)/prepare.log,tools/eqcheck/prepare.sh $(eqcheck_netlist) $(BUILD_DIR)/synth/stages $(eqcheck_dir))
 	@echo "eqcheck --config job.yaml in $(eqcheck_dir)"
 	@cd $(eqcheck_dir) && { $(PIN) eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -20 eqcheck.out; exit $$status; }
 
-# GDS of the final layout: the kit's cells, and at the cluster the tile's own GDS, streamed
+# GDS of a routed layout: the kit's cells, and at the cluster the tile's own GDS, streamed
 # with KLayout. The technology file lists its LEFs relative to the DEF's folder.
-gds_lefs.viq_tile := $(TECH_LEF) $(SC_LEFS)
-gds_lefs.viq_cluster := $(TECH_LEF) $(SC_LEFS) $(FINAL_TILE_VIEWS)/viq_tile.lef
-gds_cells.viq_tile := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
-gds_cells.viq_cluster := $(gds_cells.viq_tile) $(BUILD)/viq_tile/final/viq_tile.gds
+# $(call gds_rule,FOLDER,TILE FOLDER)
+define gds_rule
+$(1)/$(LEVEL).gds: $(1)/$(LEVEL).odb $(if $(filter viq_cluster,$(LEVEL)),$(2)/viq_tile.gds)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEFS) $(if $(filter viq_cluster,$(LEVEL)),$(3)/viq_tile.lef) \
+	  --reference-dir $(1)
+	$$(call run,$(1)/gds.log,klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(1)/$(LEVEL).def \
+	  -rd in_files="$(gds_cells) $(if $(filter viq_cluster,$(LEVEL)),$(2)/viq_tile.gds)" -rd seal_file="" -rd out_file=$$@ \
+	  -rd tech_file=$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
+endef
+gds_cells := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
 gds: $(BUILD_DIR)/final/$(LEVEL).gds
-
-$(BUILD_DIR)/final/$(LEVEL).gds: $(database.final)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(BUILD_DIR)/final/klayout.lyt --lef-files $(gds_lefs.$(LEVEL)) --reference-dir $(BUILD_DIR)/final
-	$(call run,$(BUILD_DIR)/final/gds.log,klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD_DIR)/final/$(LEVEL).def \
-	  -rd in_files="$(gds_cells.$(LEVEL))" -rd seal_file="" -rd out_file=$@ \
-	  -rd tech_file=$(BUILD_DIR)/final/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
+eco-gds: $(ECO_DIR)/$(LEVEL).gds
+$(eval $(call gds_rule,$(BUILD_DIR)/final,$(BUILD)/viq_tile/final,$(FINAL_TILE_VIEWS)))
+$(eval $(call gds_rule,$(ECO_DIR),$(BUILD)/viq_tile/$(ECO),$(ECO_TILE_VIEWS)))

@@ -1,4 +1,5 @@
-# Hand-off views of both levels, written from the final layouts into $(BUILD)/handoff/LEVEL/.
+# Hand-off views of both levels, written from the released layouts into $(BUILD)/handoff/LEVEL/.
+# HANDOFF_LAYOUT names them: the ECO's folder (the release), or final for the frozen design.
 # Included by the root Makefile after tools/checks.mk, whose library lists it takes.
 #
 # Views of one level: handoff-views-tile, handoff-views-cluster (the layouts as they stand).
@@ -10,20 +11,21 @@ BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 3
+HANDOFF_LAYOUT ?= $(ECO)
 
 handoff_pin := $(if $(CPUS),taskset -c $(CPUS))
 
 # A session that fails leaves no view behind.
 .DELETE_ON_ERROR:
 handoff_tile_views.viq_tile :=
-handoff_tile_views.viq_cluster := $(BUILD)/viq_tile/views
+handoff_tile_views.viq_cluster := $(checks_tile_views.$(HANDOFF_LAYOUT))
 handoff_tile_chains.viq_tile :=
 handoff_tile_chains.viq_cluster := $(HANDOFF)/viq_tile/viq_tile_chains.txt
 handoff_corners := slow fast typical
 handoff_modes := func shift
 
 # $(call handoff_env,LEVEL): settings of every hand-off script
-handoff_env = LEVEL=$(1) LAYOUT=$(BUILD)/$(1)/final/$(1) THREADS=$(HANDOFF_THREADS) \
+handoff_env = LEVEL=$(1) LAYOUT=$(BUILD)/$(1)/$(HANDOFF_LAYOUT)/$(1) THREADS=$(HANDOFF_THREADS) \
   PLATFORM_DIR=$(checks_platform) TILE_VIEWS=$(handoff_tile_views.$(1)) \
   SLOW_LIB_FILES="$(call checks_libs,$(1),SS)" FAST_LIB_FILES="$(call checks_libs,$(1),FF)" \
   TYPICAL_LIB_FILES="$(call checks_libs,$(1),TT)"
@@ -38,7 +40,7 @@ endef
 
 # $(call handoff_level,LEVEL)
 define handoff_level
-handoff_inputs.$(1) := $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).spef flow/handoff/common.tcl \
+handoff_inputs.$(1) := $(BUILD)/$(1)/$(HANDOFF_LAYOUT)/$(1).odb $(BUILD)/$(1)/$(HANDOFF_LAYOUT)/$(1).spef flow/handoff/common.tcl \
   $(if $(handoff_tile_views.$(1)),$(handoff_corners:%=$(handoff_tile_views.$(1))/viq_tile_%.lib))
 handoff_sdc.$(1) := $(handoff_modes:%=$(HANDOFF)/$(1)/$(1)_%.sdc)
 handoff_lib.$(1) := $(handoff_corners:%=$(HANDOFF)/$(1)/$(1)_%.lib)
@@ -69,14 +71,14 @@ $(HANDOFF)/$(1)/$(1)_%.lib $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/$(1)/$(1)_fun
 	  CORNER=$$* SDC_FILE=$$< OUT_DIR=$(HANDOFF)/$(1) WORK_DIR=$(HANDOFF)/$(1)/work)
 
 # Abstract, netlist and chain order, and the check of the abstract against the layout
-$$(handoff_layout.$(1)) &: $(BUILD)/$(1)/final/$(1).odb flow/handoff/layout.tcl flow/handoff/chains.tcl \
+$$(handoff_layout.$(1)) &: $(BUILD)/$(1)/$(HANDOFF_LAYOUT)/$(1).odb flow/handoff/layout.tcl flow/handoff/chains.tcl \
   flow/handoff/common.tcl flow/lib/scan.tcl $(handoff_tile_chains.$(1))
 	$$(call handoff_run,$(1),$(HANDOFF)/$(1)/work/layout.log,flow/handoff/layout.tcl,\
 	  OUT_DIR=$(HANDOFF)/$(1) TILE_CHAINS=$(handoff_tile_chains.$(1)))
 	@grep -E '^(rows|chain)' $(HANDOFF)/$(1)/work/layout.log
 
-$(HANDOFF)/$(1)/work/lef_check.rpt: $(HANDOFF)/$(1)/$(1).lef $(BUILD)/$(1)/final/$(1).def flow/handoff/check_lef.py
-	python3 flow/handoff/check_lef.py --lef $$< --def $(BUILD)/$(1)/final/$(1).def > $$@.new; \
+$(HANDOFF)/$(1)/work/lef_check.rpt: $(HANDOFF)/$(1)/$(1).lef $(BUILD)/$(1)/$(HANDOFF_LAYOUT)/$(1).def flow/handoff/check_lef.py
+	python3 flow/handoff/check_lef.py --lef $$< --def $(BUILD)/$(1)/$(HANDOFF_LAYOUT)/$(1).def > $$@.new; \
 	  status=$$$$?; cat $$@.new; test $$$$status = 0 && mv $$@.new $$@
 
 handoff_files.$(1) := $$(handoff_sdc.$(1)) $$(handoff_lib.$(1)) $$(handoff_spef.$(1)) $$(handoff_layout.$(1)) \
@@ -90,11 +92,11 @@ $(foreach level,viq_tile viq_cluster,$(eval $(call handoff_level,$(level))))
 handoff_gds := $(HANDOFF)/viq_cluster/viq_cluster.gds
 handoff_files.viq_cluster += $(handoff_gds)
 
-$(handoff_gds): $(BUILD)/viq_cluster/final/viq_cluster.gds $(BUILD)/viq_cluster/final/viq_cluster.def \
-  $(BUILD)/viq_tile/final/viq_tile.def flow/handoff/check_gds.py
+$(handoff_gds): $(BUILD)/viq_cluster/$(HANDOFF_LAYOUT)/viq_cluster.gds $(BUILD)/viq_cluster/$(HANDOFF_LAYOUT)/viq_cluster.def \
+  $(BUILD)/viq_tile/$(HANDOFF_LAYOUT)/viq_tile.def flow/handoff/check_gds.py
 	@mkdir -p $(HANDOFF)/viq_cluster/work
-	python3 flow/handoff/check_gds.py --gds $< --def $(BUILD)/viq_cluster/final/viq_cluster.def \
-	  $(BUILD)/viq_tile/final/viq_tile.def > $(HANDOFF)/viq_cluster/work/gds_check.rpt; \
+	python3 flow/handoff/check_gds.py --gds $< --def $(BUILD)/viq_cluster/$(HANDOFF_LAYOUT)/viq_cluster.def \
+	  $(BUILD)/viq_tile/$(HANDOFF_LAYOUT)/viq_tile.def > $(HANDOFF)/viq_cluster/work/gds_check.rpt; \
 	  status=$$?; cat $(HANDOFF)/viq_cluster/work/gds_check.rpt; test $$status = 0
 	cp $< $@
 
