@@ -28,7 +28,9 @@ foreach netlist $::env(NETLISTS) {
 }
 link_design $level
 
-# Parasitics, the hardened block's once for each copy
+# Parasitics, the hardened block's once for each copy. The flow's rule passes the top's
+# file with every net across a copy's edge joined to its part inside the copy, and the
+# block's file without those nets.
 read_spef $::env(SPEF_FILE)
 set copies {}
 if {$::env(BLOCK) ne ""} {
@@ -48,15 +50,54 @@ note "[llength [get_cells -hierarchical *]] instances, [llength $copies] block c
 
 # Fail above 1% of the instances. A block copy whose SPEF did not attach leaves
 # every driver in it bare, while the full adders' unused carry outputs add a few dozen.
-with_output_to_variable annotation_text {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation_text -> bare]} {
+with_output_to_variable annotation_text {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n(.*)$} \
+        $annotation_text -> bare bare_list partial partial_list]} {
   fail "parasitic annotation report not understood"
-  set bare 0
+  lassign {0 {} 0 {}} bare bare_list partial partial_list
 }
 set drivers_limit [expr {[llength [get_cells -hierarchical *]] / 100}]
-note "unannotated drivers: $bare (limit $drivers_limit)"
+note "unannotated drivers: $bare (limit $drivers_limit), partially annotated: $partial"
 if {$bare > $drivers_limit} {
   fail "$bare drivers without parasitics"
+}
+
+# Nets across a copy's edge come whole from the top's file, joined by tests/spef_stitch.py,
+# so none of their drivers may lack parasitics, even a few.
+if {[llength $copies]} {
+  set unannotated {}
+  foreach name [concat $bare_list $partial_list] {
+    dict set unannotated $name 1
+  }
+  set boundary_drivers {}
+  foreach copy $copies {
+    foreach pin [get_pins $copy/*] {
+      set nets [get_nets -of_objects $pin]
+      lappend nets {*}[get_nets -quiet $copy/[get_name $pin]]
+      foreach net $nets {
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+          if {![get_property $driver is_hierarchical]} {
+            dict set boundary_drivers [get_full_name $driver] 1
+          }
+        }
+        foreach port [get_ports -quiet -of_objects $net -filter "direction == input"] {
+          dict set boundary_drivers [get_full_name $port] 1
+        }
+      }
+    }
+  }
+  set bare_boundary [lmap driver [dict keys $boundary_drivers] {
+    if {![dict exists $unannotated $driver]} continue
+    set driver
+  }]
+  note "drivers of nets across the block copies' edges: [dict size $boundary_drivers],\
+    [llength $bare_boundary] of them without parasitics or with loads unreached"
+  if {![dict size $boundary_drivers]} {
+    fail "no driver found on the nets across the block copies' edges"
+  } elseif {[llength $bare_boundary]} {
+    fail "[llength $bare_boundary] drivers across the block copies' edges lack parasitics,\
+      such as [lindex $bare_boundary 0]"
+  }
 }
 
 # Constraints of the mode, with the clock tree propagated
