@@ -36,12 +36,22 @@ checks_cluster := $(call checks_layout,viq_cluster)
 checks_netlists.viq_tile := $(checks_tile).v
 checks_netlists.viq_cluster := $(checks_cluster).v $(checks_tile).v
 checks_spefs.viq_tile := $(checks_tile).spef
-checks_spefs.viq_cluster := $(checks_cluster).spef $(checks_tile).spef
+checks_stitch := $(BUILD)/viq_cluster/$(CHECKS_LAYOUT)/stitch
+checks_spefs.viq_cluster := $(checks_stitch)/viq_cluster.spef $(checks_stitch)/viq_tile.spef
 checks_tile_views.final := $(BUILD)/viq_tile/views
 checks_tile_views.$(ECO) := $(BUILD)/viq_tile/$(ECO)/views
 checks_tile_views := $(checks_tile_views.$(CHECKS_LAYOUT))
 checks_spare_list.final = flow/$(1)/spares.txt
 checks_spare_list.$(ECO) = eco/$(ECO)/$(1)_spares.txt
+
+# The top's SPEF with each net across a tile's edge joined to every copy's part of it,
+# and the tile's SPEF without those nets, read once for each copy
+$(checks_spefs.viq_cluster) &: tests/spef_stitch.py $(checks_cluster).spef $(checks_tile).spef
+	@mkdir -p $(checks_stitch)
+	@echo "python3 tests/spef_stitch.py > $(checks_stitch)/stitch.log"
+	@python3 tests/spef_stitch.py --top $(checks_cluster).spef --block $(checks_tile).spef \
+	  --top-out $(word 1,$(checks_spefs.viq_cluster)) --block-out $(word 2,$(checks_spefs.viq_cluster)) \
+	  > $(checks_stitch)/stitch.log 2>&1; status=$$?; cat $(checks_stitch)/stitch.log; exit $$status
 
 # $(call checks_timing,LEVEL,MODE,CORNER)
 define checks_timing
@@ -129,7 +139,8 @@ instances-cluster: $(checks_cluster).odb
 	  grep -v '^read\|^\[\|generated-by' $(viq_cluster_checks)/instances.log; exit $$status
 
 # Tile's timing model against flat timing at the tile's ports, one sta session a view,
-# mode and corner. The flat session reads the constraints as the model session wrote them.
+# mode and corner. The flat session reads the constraints as the model session wrote them,
+# and the joined SPEF that flat timing reads.
 # Run alone or with -j 2 at CHECKS_THREADS=2 to stay on four cores.
 checks_corner_lib.typical := TT
 checks_pin := $(if $(CPUS),taskset -c $(CPUS))
@@ -138,12 +149,12 @@ model_accuracy_corners := slow typical fast
 model_accuracy_modes := func shift
 model_accuracy_inputs := tests/model_accuracy.tcl $(checks_cluster).v $(checks_cluster).spef
 
-# $(call model_accuracy_run,VIEW,MODE,CORNER,LIB_FILES,NETLISTS,BLOCK_SPEF,SDC_FILE)
+# $(call model_accuracy_run,VIEW,MODE,CORNER,LIB_FILES,NETLISTS,SPEF_FILES,SDC_FILE)
 define model_accuracy_run
 	@mkdir -p $(model_accuracy)
 	@echo "sta tests/model_accuracy.tcl > $(model_accuracy)/$(1)_$(2)_$(3).log"
 	@VIEW=$(1) MODE=$(2) CORNER=$(3) LEVEL=viq_cluster BLOCK=viq_tile LIB_FILES="$(4)" NETLISTS="$(5)" \
-	  SPEF_FILE=$(checks_cluster).spef BLOCK_SPEF="$(6)" SDC_FILE=$(7) \
+	  SPEF_FILE=$(word 1,$(6)) BLOCK_SPEF="$(word 2,$(6))" SDC_FILE=$(7) \
 	  SDC_OUT=$(model_accuracy)/model_$(2)_$(3).sdc OUT=$(model_accuracy)/$(1)_$(2)_$(3).txt \
 	  $(checks_pin) sta -no_splash -threads $(CHECKS_THREADS) -exit tests/model_accuracy.tcl \
 	  > $(model_accuracy)/$(1)_$(2)_$(3).log 2>&1 \
@@ -156,12 +167,12 @@ $(model_accuracy)/model_$(1)_$(2).txt: $(model_accuracy_inputs) flow/viq_cluster
   $(checks_tile_views)/viq_tile_$(2).lib
 	$$(call model_accuracy_run,model,$(1),$(2),\
 	  $(call checks_libs,viq_cluster,$(checks_corner_lib.$(2))) $(checks_tile_views)/viq_tile_$(2).lib,\
-	  $(checks_cluster).v,,flow/viq_cluster/$(1).sdc)
+	  $(checks_cluster).v,$(checks_cluster).spef,flow/viq_cluster/$(1).sdc)
 
 $(model_accuracy)/flat_$(1)_$(2).txt: $(model_accuracy)/model_$(1)_$(2).txt $(model_accuracy_inputs) \
-  $(checks_tile).v $(checks_tile).spef
+  $(checks_tile).v $(checks_spefs.viq_cluster)
 	$$(call model_accuracy_run,flat,$(1),$(2),$(call checks_libs,viq_cluster,$(checks_corner_lib.$(2))),\
-	  $(checks_netlists.viq_cluster),$(checks_tile).spef,$(model_accuracy)/model_$(1)_$(2).sdc)
+	  $(checks_netlists.viq_cluster),$(checks_spefs.viq_cluster),$(model_accuracy)/model_$(1)_$(2).sdc)
 endef
 
 $(foreach mode,$(model_accuracy_modes),$(foreach corner,$(model_accuracy_corners),\
