@@ -346,3 +346,5 @@ Records
   before and after the hot-spot fixes, with drop maps.
 - ``spare_cells.rst``: the spare cells of release 1.1, what they cost, and
   the faults of the top that the rebuilt layouts showed on the way.
+- ``flat_timing_stitch.rst``: the nets across the tiles' edges joined for
+  flat timing, and flat timing and the model's accuracy before and after.

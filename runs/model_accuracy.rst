@@ -887,3 +887,9 @@ accounts for, has not been examined.
 
 Until it has, the integration notes give 8 ps of hold (the 7.45 ps rounded
 up) beside 2 ps of setup.
+
+``flat_timing_stitch.rst`` examines it. Flat timing did leave out the top's
+part of every net that a tile drives, and with both parts joined the
+``free_count`` hold rows read +1.12 ps (SS), +1.32 ps (TT) and +1.41 ps (FF).
+The other rows moved by 0.05 ps or less, and the integration notes now give
+2 ps of hold beside 2 ps of setup.
