@@ -399,9 +399,11 @@ reference.
 
 The tile's models were compared with flat timing on every path across a
 tile's boundary inside the cluster, by port group, in both modes and at each
-corner (*Accuracy of the tile's timing model*, ``runs/model_accuracy.rst``,
-section *On the release 1.1 and 1.2 layouts*). The worst remaining optimism,
-model slack minus flat slack, on the layouts of release 1.2 is below.
+corner (*Accuracy of the tile's timing model*, ``runs/model_accuracy.rst``).
+Flat timing there reads the joined boundary nets described under
+*Parasitics* below (``runs/flat_timing_stitch.rst``). The worst remaining
+optimism, model slack minus flat slack, on the layouts of release 1.2 is
+below.
 
 .. list-table::
    :header-rows: 1
@@ -411,21 +413,22 @@ model slack minus flat slack, on the layouts of release 1.2 is below.
      - hold
    * - SS
      - 0.9 ps (``tag_*``)
-     - 7.5 ps (``free_count``)
+     - 1.1 ps (``free_count``)
    * - TT
      - 1.1 ps (``tag_*``)
-     - 5.9 ps (``free_count``)
+     - 1.3 ps (``free_count``)
    * - FF
      - 1.4 ps (``scan_en``)
-     - 5.3 ps (``free_count``)
+     - 2.0 ps (``scan_out``)
 
-Apart from ``free_count``, it comes from the tile's side of each boundary
-net, which the model holds as a pin capacitance, and stays under 2.0 ps of
-hold. At ``free_count`` flat timing leaves out the top's part of the net that
-the tile drives, so this figure is at least partly flat timing's; the record
-says what has not been examined. An integrator must keep 2 ps of setup and
-8 ps of hold, the worst difference rounded up, beyond what a model gives on every path
-that starts or ends at a tile's port, at every corner. The cluster's models
+It comes from the tile's side of each boundary net, which the model holds as a
+pin capacitance. An integrator must keep 2 ps of setup and 2 ps of hold, the
+worst difference rounded up, beyond what a model gives on every path
+that starts or ends at a tile's port, at every corner. Note that the hold
+figure at FF (1.97 ps) leaves only 0.03 ps of that. Until the boundary nets
+were joined, flat timing left out the top's part of every net that a tile
+drives and read hold at ``free_count`` up to 7.5 ps worse, and these notes
+asked for 8 ps of hold. The cluster's models
 take the tiles' arcs, so the same margins apply at the cluster's ports whose
 paths reach a tile directly: ``scan_in`` and ``scan_out`` of chains 0 to 31,
 ``iss_credit``, ``iss_valid`` and ``iss_payload``. On some groups a model
@@ -461,8 +464,14 @@ Parasitics
 
 The kit's extraction rules hold a single RC corner, so the three SPEF files of
 a level carry the same values and differ only in node numbering. The process
-corner is in the cell libraries. For flat timing, read the cluster's SPEF on
-the top and the tile's with ``read_spef -path u_tileN`` once for each tile.
+corner is in the cell libraries.
+
+For flat timing, a net that crosses a tile's edge has one part in each level's
+SPEF, and OpenSTA keeps only the tile's part of a net that a tile drives. Join
+the two parts first with ``tests/spef_stitch.py``, which writes the cluster's
+SPEF with every such net whole and the tile's SPEF without them. Then read the
+former on the top and the latter with ``read_spef -path u_tileN`` once for each
+tile, as ``make flat-timing-cluster`` does (``runs/flat_timing_stitch.rst``).
 
 Constraints
 ~~~~~~~~~~~
