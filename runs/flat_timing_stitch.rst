@@ -13,7 +13,8 @@ nets, 244 of which reach two tiles (``core_clk`` and ``tag_*``), so there are
 
 The figures below are all on the release 1.2 layouts in ``/var/cache/viq/b12``
 (built by the flow of commit 8dc0c45). The runs before the change used the
-scripts of 8dc0c45 and the runs after it those of commit 6bebecf.
+scripts of 8dc0c45. The runs after it were made from commit 5ee99b6, and
+the paths through one pin from 6bebecf, which only adds their script.
 
 Cause
 -----
@@ -252,7 +253,7 @@ The model accuracy check ran its six flat sessions with::
 
   taskset -c 12-14 make -k -j3 model-accuracy BUILD=build CHECKS_THREADS=1 CPUS=12-14
 
-from commit 6bebecf. Its six model sessions were not run again. Their results
+from commit 5ee99b6. Its six model sessions were not run again. Their results
 (``model_*.txt`` and the constraints they write) were copied from the
 release's own run in ``/var/cache/viq/b12/viq_cluster/checks/model_accuracy``,
 since the model view reads neither file that this change makes. The figures
