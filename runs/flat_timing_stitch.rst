@@ -191,7 +191,7 @@ Flat timing ran in both modes at SS and FF with::
 
   taskset -c 12-14 make -k -j3 flat-timing-cluster BUILD=build CHECKS_THREADS=1
 
-from commit 6bebecf, and before the change with the same targets from an
+from commit 5ee99b6, and before the change with the same targets from an
 export of 8dc0c45 into a second build folder whose ``final`` and ``views``
 folders link to the same release layouts. Three sessions a run were used in
 place of one session with three threads, to finish in the time available, and
