@@ -119,13 +119,14 @@ release-views-build:
 	+$(MAKE) -j3 model-accuracy CHECKS_LAYOUT=$(ECO) CHECKS_THREADS=2
 
 # Each step of the sign-off run writes its log and exit status to SIGNOFF_STEPS; the steps run
-# four at a time, and the run fails afterwards if any step failed. The cluster's runs wait for
+# three at a time, and the run fails afterwards if any step failed. The cluster's runs wait for
 # the tile's of the same layout, whose PASS their levels check needs, so a cluster step made
 # alone runs its tile's first.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_STEPS := $(SIGNOFF_OUT)/steps
-signoff_steps := $(CONFIGS:%=signoff-%) power-sources virus-ir release-views \
-  $(foreach layout,final $(ECO),floorplan-$(layout) checks-$(layout)) eco-paths
+signoff_steps := signoff-viq_tile signoff-viq_tile_$(ECO) checks-final checks-$(ECO) \
+  signoff-viq_cluster signoff-viq_cluster_$(ECO) floorplan-final floorplan-$(ECO) power-sources \
+  eco-paths release-views virus-ir
 
 # $(call signoff_step,STEP,COMMAND)
 define signoff_step
@@ -158,7 +159,7 @@ signoff-steps: $(signoff_steps)
 
 signoff: eco-cluster
 	rm -rf $(SIGNOFF_STEPS)
-	+$(MAKE) -j4 signoff-steps
+	+$(MAKE) -j3 signoff-steps
 	@failed=""; \
 	for step in $(signoff_steps); do \
 	  test "$$(cat $(SIGNOFF_STEPS)/$$step.status 2>/dev/null)" = 0 || failed="$$failed $$step"; \

@@ -312,7 +312,7 @@ wires of the extractor that sign-off runs (``mode_constraints.rst``,
 adjusted capacity in the first global route, all of which had free tracks
 left. From baf461b on, the cells column leaves out the spare groups' tie
 cells, 18 at the tile and 60 at the top, and the final rows are those of the
-eco stage, which the final stage repeats. The cluster's place and cts rows
+repair stage (called ``eco`` up to release 1.2), which the final stage repeats. The cluster's place and cts rows
 of baf461b time the tiles with the derated models, which ask more of every
 path into a tile, and the route stage repairs setup on the global route's
 wires.

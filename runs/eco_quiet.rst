@@ -3,57 +3,108 @@ Metal-only ECO of release 1.2
 
 Release 1.2 holds ``iss_valid``, ``disp_ready`` and ``ring_out_valid`` at 0
 while ``scan_en`` is 1 (``doc/specification.rst``, *Test*, and *Spare cells*,
-section *Metal-only change of release 1.2*). The RTL change is commit
-5aaa4d8 and the bench test ``+test=scan_quiet`` commits 2a81395 and bdeef19.
-The layouts make the change in metal on the layouts of release 1.1. This
-record covers how the flow rebuilds release 1.1 as the base, the spare cells
-that the change uses, the nets that it routes again, sign-off's frozen check,
-and the slack of the gated outputs before and after.
+section *Metal-only change of release 1.2*). It is an ECO on the frozen
+design of release 1.1: ``rtl/`` and ``tb/`` hold release 1.1, and the change
+is ``eco/scan_quiet/``, with the RTL patch (first made as commit 5aaa4d8),
+the bench patch with ``+test=scan_quiet`` (2a81395, bdeef19), and one layout
+script a level. This record covers how the frozen design and the ECO are
+built apart, the spare cells that the change uses, the nets that it routes
+again, sign-off's frozen check, and the slack of the gated outputs before and
+after.
 
-The layouts below were built in an empty build folder with the flow of commit
-756f502 (the steps unchanged since 1069d17)::
+Release 1.2 itself (commit 8dc0c45) was built another way: it committed the
+synthesized netlists of release 1.1 as ``flow/LEVEL/base.v``, changed
+``rtl/`` and ``tb/`` in place, and ran the metal-only steps in the stage that
+also held the frozen flow's post-route repair, with a frozen table in the
+main sign-off configurations. Release 1.2.1 keeps the layouts and moves the
+change apart, as the sections below describe.
 
-  make -f tools/flow.mk LEVEL=viq_tile route CPUS=0-3
-  make -f tools/flow.mk LEVEL=viq_tile final views base-views resynth CPUS=0-3
-  make -f tools/flow.mk LEVEL=viq_tile gds CPUS=4-5
-  make -f tools/flow.mk LEVEL=viq_cluster final gds resynth CPUS=0-3
-  make eco-paths-tile eco-paths-cluster spares-tile spares-cluster instances-cluster CPUS=12-13
+The frozen design and the ECO apart
+-----------------------------------
 
-The tile's route stage ran with the files of ed314a9, whose stages up to
-route equal those of 756f502.
+The layouts below were built in an empty build folder with the files of
+commit 7ea9bb3::
 
-The base: release 1.1 rebuilt
------------------------------
+  make -f tools/flow.mk LEVEL=viq_tile synth CPUS=0-3
+  make -f tools/flow.mk LEVEL=viq_cluster synth CPUS=4-7
+  make -f tools/flow.mk LEVEL=viq_tile final gds views eco eco-gds eco-views eco-synth CPUS=0-7
+  make -f tools/flow.mk LEVEL=viq_cluster final gds eco eco-gds eco-synth CPUS=0-7
 
-``synth`` copies ``flow/LEVEL/base.v``, the netlists that synthesis wrote in
-the clean run of release 1.1 (commit baf461b), and the stages up to ``route``
-and the eco stage's repair rounds rebuild that release's layout. The eco
-stage writes it to ``build/LEVEL/eco/base/`` ahead of the metal-only steps.
-Compared section by section with the final DEFs of release 1.1's clean run
-(an md5 of each of COMPONENTS, PINS, NETS and SPECIALNETS), both levels' base
-DEFs are equal in every section. The tile's base views (LEF and Liberty at
-the three corners) are byte for byte those of release 1.1, and the cluster's
-stages up to ``eco`` read them.
+The synthesis of the frozen RTL repeats exactly. With its stamp line (the
+first line) left out, each level's new netlist equals the committed
+``flow/LEVEL/base.v`` of 8dc0c45 with its four-line comment left out, byte
+for byte. The netlists were then deleted from the project.
 
-Two changes to the flow came before the rebuild held:
+Each built file was compared with the build of release 1.2's clean run:
 
-- The spare cells were on no supply net until the final stage, so the placed
-  tile failed the floorplan check's ``supplies`` item (202 pins), and with it
-  the CI of 6a80cd2. ``spare_fix`` now runs ``global_connect`` (60e3b09). The
-  placed DEF's SPECIALNETS gained the spares' supply connections and nothing
-  else changed; the final layouts are as before.
-- The first cluster build read the tile's final views in every stage, because
-  a target-specific export on the final database reached the stages that make
-  built for it. Its placement left release 1.1's at the timing-driven
-  placement (35,898 components against 35,928), and its eco stage stopped
-  because a hold buffer, not the port buffer, now drove ``disp_ready[0]``.
-  Each stage now gets its tile views on its command line (756f502), and the
-  rebuilt placement and every later stage equal release 1.1's.
+.. list-table::
+   :header-rows: 1
+
+   * - file of release 1.2.1
+     - compared with, in release 1.2
+     - tile
+     - cluster
+   * - frozen design's final DEF (``final/LEVEL.def``)
+     - the base layout's DEF (``eco/base/LEVEL.def``)
+     - identical
+     - identical
+   * - frozen tile's views (``views/``, LEF and Liberty at three corners)
+     - the base views (``base_views/``)
+     - identical
+     - n/a
+   * - ECO's DEF and netlist (``scan_quiet/LEVEL.def``, ``.v``)
+     - the final DEF and netlist (``final/``)
+     - identical
+     - identical
+   * - ECO tile's views (``scan_quiet/views/``)
+     - the final views (``views/``)
+     - identical
+     - n/a
+   * - synthesis of the patched RTL (``scan_quiet/synth/LEVEL.v``)
+     - the synthesis of release 1.2's RTL (``resynth/LEVEL.v``)
+     - identical
+     - identical
+   * - ECO's GDS, record by record with the library's and each cell's
+       time stamps left out
+     - the final GDS
+     - identical (1,064 bytes of time stamps differ)
+     - identical (1,496 bytes)
+
+The SPEF files differ in their ``*DATE`` line alone. So the frozen design's
+layouts are those of release 1.1, and the ECO's those of release 1.2.
+
+The frozen flow's post-route stage, which repairs hold and limits on the
+extracted wires and places the tile's fill, is now called ``repair``; the
+ECO is the ``eco`` target of ``tools/flow.mk``, a stage with its own
+``inputs.md5`` that runs ``eco/scan_quiet/LEVEL.tcl`` on
+``build/LEVEL/final/LEVEL.odb`` and writes its database, DEF, netlist, SPEF,
+GDS and (tile) views to ``build/LEVEL/scan_quiet/``. The ECO script reads
+the frozen final database in a fresh session, where release 1.2 ran the same
+steps in the session of the repair rounds. The incremental global route and
+the detailed router then gave the same wires.
+
+A patch that does not apply stops the build. With one context line of
+``rtl/viq_tile.sv`` changed in a scratch copy of the sources::
+
+  patching file rtl/viq_tile.sv
+  Hunk #2 FAILED at 145.
+  1 out of 2 hunks FAILED
+  patching file rtl/viq_cluster.sv
+  eco/scan_quiet/rtl.patch does not apply to the frozen sources
+  make: *** [eco/eco.mk:26: /tmp/ecobad/b/eco/scan_quiet/applied] Error 1
+
+The bench patch now also prints two figures, which the ECO's configurations
+hold as goals: ``scan_quiet_core_cycles`` (800, the core cycles of shift in
+which the outputs were checked, two shifts of 400) and
+``scan_quiet_ring_cycles`` (100). ``signoff run --only lock,design,bench`` of
+``signoff/viq_tile_scan_quiet.toml`` and ``viq_cluster_scan_quiet.toml``
+passed with those figures, and of ``viq_cluster.toml`` (the frozen bench,
+without the test) as well.
 
 Spare cells used
 ----------------
 
-The eco stage's log (``build/LEVEL/eco/LEVEL.log``, lines ``eco spare:``)
+The ECO stage's log (``build/LEVEL/scan_quiet/LEVEL.log``, lines ``eco spare:``)
 gives each cell, its place (lower left corner, um) and, for each pin, the net
 and the nearest pin of another cell on it (Manhattan distance, pin to pin):
 the logic first, then other spare cells, then the group's tie cell.
@@ -135,11 +186,13 @@ the logic first, then other spare cells, then the group's tie cell.
 In the tile, the inverter ``_22145_`` that drove ``net597`` keeps its place
 with its output open and its input on ``spare_valid_lo``. The four
 ``disp_ready`` bits took their gates in the order of their setup slack at SS
-on the base layout: ``disp_ready[2]`` (+320.8 ps) the NAND2 and XOR2,
+on the frozen layout: ``disp_ready[2]`` (+320.8 ps) the NAND2 and XOR2,
 ``disp_ready[1]`` (+320.3 ps) the inverter and NOR2, ``disp_ready[0]``
 (+313.3 ps) the AO22 and ``disp_ready[3]`` (+282.5 ps) the AND2. The
-committed lists ``flow/LEVEL/spares.txt`` now mark these cells used, and the
-tile's ``spare_valid_tielo`` as well, since its net reaches the old inverter.
+ECO's lists ``eco/scan_quiet/LEVEL_spares.txt`` mark these cells used, and
+the tile's ``spare_valid_tielo`` as well, since its net reaches the old
+inverter. The frozen design's lists ``flow/LEVEL/spares.txt`` are those of
+release 1.1.
 
 .. image:: ../doc/images/eco_tile_valid.png
    :width: 480
@@ -152,10 +205,10 @@ tile's ``spare_valid_tielo`` as well, since its net reaches the old inverter.
 Nets routed again
 -----------------
 
-The eco stage clears the wires of every net whose pins changed and routes
-them with the detailed router. Compared net by net, the final DEF's NETS
-section differs from the base's in exactly these nets, so the router moved no
-other wire:
+The ECO clears the wires of every net whose pins changed and routes them
+with the detailed router. Compared net by net, the ECO's DEF NETS section
+differs from the frozen final DEF's in exactly these nets, so the router
+moved no other wire:
 
 - tile, 4 nets: ``_03276_``, ``net597``, ``scan_enable_0_5603``,
   ``spare_valid_lo``;
@@ -174,8 +227,9 @@ after its first pass).
 Frozen check
 ------------
 
-Sign-off's ``frozen`` check starts from ``build/LEVEL/eco/base/LEVEL.def``
-and keeps ``base_layers``, ``placement``, ``ports``, ``pins``, ``pin_order``,
+The ECO's configurations (``signoff/LEVEL_scan_quiet.toml``) start sign-off's
+``frozen`` check from the frozen design's final DEF,
+``build/LEVEL/final/LEVEL.def``, and keep ``base_layers``, ``placement``, ``ports``, ``pins``, ``pin_order``,
 ``outline`` and ``clock_tree``.
 
 .. list-table::
@@ -207,7 +261,7 @@ Slack of the gated outputs
 --------------------------
 
 ``make eco-paths-tile`` and ``eco-paths-cluster`` time the gated outputs on
-the base layout and on the final layout, each with its extracted parasitics,
+the frozen final layout and on the ECO's layout, each with its extracted parasitics,
 in both modes at SS and FF (one session a layout and mode, as sign-off times
 them). In mode ``shift``, ``scan_en`` is 1 by case analysis, so after the
 change the gated outputs are constant 0 and have no timed path. In mode

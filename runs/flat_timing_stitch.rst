@@ -13,8 +13,8 @@ nets, 244 of which reach two tiles (``core_clk`` and ``tag_*``), so there are
 
 The figures below are all on the release 1.2 layouts in ``/var/cache/viq/b12``
 (built by the flow of commit 8dc0c45). The runs before the change used the
-scripts of 8dc0c45. The runs after it were made from commit 5ee99b6, and
-the paths through one pin from 6bebecf, which only adds their script.
+scripts of 8dc0c45. The runs after it used the scripts of commit d346f8b,
+and the paths through one pin that of 2bc3f4b.
 
 Cause
 -----
@@ -191,7 +191,7 @@ Flat timing ran in both modes at SS and FF with::
 
   taskset -c 12-14 make -k -j3 flat-timing-cluster BUILD=build CHECKS_THREADS=1
 
-from commit 5ee99b6, and before the change with the same targets from an
+from commit d346f8b, and before the change with the same targets from an
 export of 8dc0c45 into a second build folder whose ``final`` and ``views``
 folders link to the same release layouts. Three sessions a run were used in
 place of one session with three threads, to finish in the time available, and
@@ -253,7 +253,7 @@ The model accuracy check ran its six flat sessions with::
 
   taskset -c 12-14 make -k -j3 model-accuracy BUILD=build CHECKS_THREADS=1 CPUS=12-14
 
-from commit 5ee99b6. Its six model sessions were not run again. Their results
+from commit d346f8b. Its six model sessions were not run again. Their results
 (``model_*.txt`` and the constraints they write) were copied from the
 release's own run in ``/var/cache/viq/b12/viq_cluster/checks/model_accuracy``,
 since the model view reads neither file that this change makes. The figures

@@ -59,7 +59,7 @@ levels. At SS that was 479.2 ps, against 500.6 ps at the top's own
 registers, because the top's registers are balanced to the tiles' latest
 insertion and the tile's tree had widened. At FF the tile's timing model
 reads a path into the tile about 10 ps better than the flat netlist. In its
-hold step the eco stage now gives every port that reaches a tile pin, and
+hold step the post-route repair stage (then called ``eco``) now gives every port that reaches a tile pin, and
 every port whose ends the layout reads under 25 ps of hold at SS, 10 ps less
 minimum input delay (commit 16a528f). Flat timing at FF then failed at
 -0.2 ps on ``disp_uop[497]`` into a capture register, which the layout read
@@ -230,7 +230,7 @@ The cluster gives up 26 ps of setup. Its worst path is now in the ring node
 (``u_ring.iss_valid_q[7]`` to ``u_ring.issued[31]``, 32 levels), which the
 placement with the spare groups and the kept port buffers put differently;
 it was +81.8 ps in release 1.0.1. The top also holds 723 more instances than
-in release 1.0.1: 338 spares and 389 more hold buffers. The eco step now
+in release 1.0.1: 338 spares and 389 more hold buffers. The post-route repair step now
 keeps extra hold at the top's port ends and at the registers behind input
 ports (commits 16a528f and 8f16aa4), which flat timing asked for. That leaves
 289 instances under the ceiling of 30,000.
