@@ -2,11 +2,15 @@
 """Windows that sign-off's drc check ran the deck on, by draw, and their union.
 
 Run with a Python that has the klayout module:
-    python3 flow/lib/drc_windows.py [--blocks DEF WIDTH HEIGHT] build/signoff/RUN1 build/signoff/RUN2 ...
+    python3 flow/lib/drc_windows.py [--blocks DEF WIDTH HEIGHT] [--eco LIST] [--drawn RUN] build/signoff/RUN1 ...
 With --blocks, windows whose centre lies in a placed viq_tile of the DEF are
-counted apart, since the tile's own runs check that layout.
+counted apart, since the tile's own runs check that layout. With --eco, the
+windows of tests/eco_windows.py's list are followed draw by draw. A run given
+with --drawn may still be running: only its window GDS files are read, and its
+windows are shown as drawn, never as checked.
 """
 
+import argparse
 import json
 import math
 import re
@@ -55,17 +59,59 @@ def block_boxes(def_file, width, height):
     return boxes
 
 
-def main():
-    arguments = sys.argv[1:]
-    boxes = []
-    if arguments[:1] == ["--blocks"]:
-        boxes = block_boxes(arguments[1], float(arguments[2]), float(arguments[3]))
-        arguments = arguments[4:]
-    if not arguments:
-        raise SystemExit(__doc__)
-    union = set()
+def eco_list(path):
     grid = None
-    for run in arguments:
+    windows = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if words[:1] == ["grid"] and len(words) == 3 and grid is None:
+            grid = (int(words[1]), int(words[2]))
+        elif words[:1] == ["window"] and len(words) >= 4 and grid is not None:
+            windows[(int(words[1]), int(words[2]))] = words[3:]
+        else:
+            raise SystemExit(f"{path}:{number}: unread line: {line!r}")
+    if grid is None or not windows:
+        raise SystemExit(f"{path}: no grid or no window")
+    return grid, windows
+
+
+def run_windows(run, grid):
+    windows = set()
+    for path in sorted((run / "drc").glob("window*.gds")):
+        die, box = window_box(path)
+        columns = math.ceil(die.width() / WINDOW_UM)
+        rows = math.ceil(die.height() / WINDOW_UM)
+        if grid is None:
+            grid = (columns, rows)
+        elif grid != (columns, rows):
+            raise SystemExit(f"{run}: a {columns} by {rows} grid, another run or the list has {grid}")
+        column = int(box.center().x / (die.width() / columns))
+        row = int(box.center().y / (die.height() / rows))
+        windows.add((column, row))
+    if not windows:
+        raise SystemExit(f"{run}: no window GDS")
+    return windows, grid, die
+
+
+def names(windows):
+    return " ".join(f"{column},{row}" for column, row in sorted(windows)) or "none"
+
+
+def main():
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("--blocks", nargs=3, metavar=("DEF", "WIDTH", "HEIGHT"))
+    parser.add_argument("--eco", metavar="LIST")
+    parser.add_argument("--drawn", action="append", default=[], metavar="RUN")
+    parser.add_argument("runs", nargs="*")
+    args = parser.parse_args()
+    if not args.runs and not args.drawn:
+        raise SystemExit(__doc__)
+    boxes = block_boxes(args.blocks[0], float(args.blocks[1]), float(args.blocks[2])) if args.blocks else []
+    grid, eco = eco_list(args.eco) if args.eco else (None, {})
+    reached_by = {}
+
+    union = set()
+    for run in args.runs:
         run = Path(run)
         report = json.loads((run / "report.json").read_text())
         check = report["checks"]["drc"]
@@ -73,26 +119,31 @@ def main():
         sampled = re.search(r"ran on (\d+) of the die's (\d+) windows", notes)
         if check["status"] != "pass" or not sampled:
             raise SystemExit(f"{run}: drc status {check['status']}, no window note")
-        windows = set()
-        for path in (run / "drc").glob("window*.gds"):
-            die, box = window_box(path)
-            columns = math.ceil(die.width() / WINDOW_UM)
-            rows = math.ceil(die.height() / WINDOW_UM)
-            if grid is None:
-                grid = (columns, rows)
-            elif grid != (columns, rows):
-                raise SystemExit(f"{run}: a {columns} by {rows} grid, another run has {grid}")
-            column = int(box.center().x / (die.width() / columns))
-            row = int(box.center().y / (die.height() / rows))
-            windows.add((column, row))
+        windows, grid, die = run_windows(run, grid)
         if len(windows) != int(sampled[1]) or grid[0] * grid[1] != int(sampled[2]):
             raise SystemExit(f"{run}: {len(windows)} windows found, the note says {sampled[1]} of {sampled[2]}")
         markers = check["figures"]["drc_violations"]["value"]
         union |= windows
         print(f"{run.name}: {len(windows)} of {grid[0] * grid[1]} windows, {markers} markers judged, "
               f"{len(union)} in all so far")
-    print(f"union: {len(union)} of {grid[0] * grid[1]} windows ({100 * len(union) / (grid[0] * grid[1]):.0f}%)")
-    if boxes:
+        if eco:
+            for window in windows & set(eco):
+                reached_by.setdefault(window, []).append(run.name)
+            print(f"  ECO windows checked: {names(windows & set(eco))}; "
+                  f"{len(set(eco) & union)} of {len(eco)} in all so far")
+    if args.runs:
+        print(f"union: {len(union)} of {grid[0] * grid[1]} windows ({100 * len(union) / (grid[0] * grid[1]):.0f}%)")
+
+    for run in args.drawn:
+        run = Path(run)
+        windows, grid, die = run_windows(run, grid)
+        line = f"{run.name}: {len(windows)} windows drawn, not checked"
+        if eco:
+            line += f"; ECO windows drawn: {names(windows & set(eco))}, not yet checked among them: " \
+                    f"{names(windows & set(eco) - union)}"
+        print(line)
+
+    if boxes and args.runs:
         pitch = (die.width() / grid[0], die.height() / grid[1])
 
         def in_block(window):
@@ -103,8 +154,17 @@ def main():
         checked = [window for window in own if window in union]
         print(f"outside the {len(boxes)} blocks: {len(checked)} of {len(own)} windows "
               f"({100 * len(checked) / len(own):.0f}%)")
-    for row in reversed(range(grid[1])):
-        print("  " + "".join("#" if (column, row) in union else "." for column in range(grid[0])))
+        inside = [window for window in eco if in_block(window)]
+        if eco:
+            print(f"ECO windows inside the blocks: {names(inside)}")
+    if eco:
+        for window in sorted(eco):
+            print(f"ECO window {window[0]},{window[1]}: checked by {' '.join(reached_by.get(window, [])) or 'no run'}")
+        print(f"ECO windows not checked: {names(set(eco) - union)}")
+    if args.runs:
+        for row in reversed(range(grid[1])):
+            print("  " + "".join(("E" if (column, row) in eco else "#") if (column, row) in union
+                                 else ("e" if (column, row) in eco else ".") for column in range(grid[0])))
     return 0
 
 
