@@ -124,11 +124,11 @@ def main():
             raise SystemExit(f"{run}: {len(windows)} windows found, the note says {sampled[1]} of {sampled[2]}")
         markers = check["figures"]["drc_violations"]["value"]
         union |= windows
-        print(f"{run.name}: {len(windows)} of {grid[0] * grid[1]} windows, {markers} markers judged, "
+        print(f"{run}: {len(windows)} of {grid[0] * grid[1]} windows, {markers} markers judged, "
               f"{len(union)} in all so far")
         if eco:
             for window in windows & set(eco):
-                reached_by.setdefault(window, []).append(run.name)
+                reached_by.setdefault(window, []).append(str(run))
             print(f"  ECO windows checked: {names(windows & set(eco))}; "
                   f"{len(set(eco) & union)} of {len(eco)} in all so far")
     if args.runs:
@@ -137,7 +137,7 @@ def main():
     for run in args.drawn:
         run = Path(run)
         windows, grid, die = run_windows(run, grid)
-        line = f"{run.name}: {len(windows)} windows drawn, not checked"
+        line = f"{run}: {len(windows)} windows drawn, not checked"
         if eco:
             line += f"; ECO windows drawn: {names(windows & set(eco))}, not yet checked among them: " \
                     f"{names(windows & set(eco) - union)}"
