@@ -255,6 +255,29 @@ def wire_run(name, words, design, widths, rule_widths, vias, scale):
     return shapes
 
 
+# Each computed shape must lie on its layer in the GDS
+def uncovered(gds, lyt, shapes):
+    import klayout.db as db
+
+    mapping = {name: (int(number), int(datatype))
+               for name, number, datatype in re.findall(r"'(\w+) : (\d+)/(\d+)'", Path(lyt).read_text())}
+    layout = db.Layout()
+    layout.read(gds)
+    top = layout.top_cell()
+    extent = db.DBox(min(shape[1] for shape in shapes), min(shape[2] for shape in shapes),
+                     max(shape[3] for shape in shapes), max(shape[4] for shape in shapes)).to_itype(layout.dbu)
+    missing = []
+    for layer in sorted({shape[0] for shape in shapes}):
+        index = layout.find_layer(*mapping[layer]) if layer in mapping else None
+        if index is None:
+            raise ParseError(f"{gds}: no layer {layer} by the map of {lyt}")
+        metal = db.Region(top.begin_shapes_rec_touching(index, extent))
+        for shape in shapes:
+            if shape[0] == layer and not (db.Region(db.DBox(*shape[1:]).to_itype(layout.dbu)) - metal).is_empty():
+                missing.append(shape)
+    return missing
+
+
 def grid_of(design):
     units = design["units"]
     width = design["die"][2] / units
@@ -281,6 +304,8 @@ def main():
     parser.add_argument("final", help="DEF after the ECO")
     parser.add_argument("--lef", required=True, help="technology LEF")
     parser.add_argument("--list", help="write the windows here, one a line")
+    parser.add_argument("--gds", nargs=2, metavar=("GDS", "LYT"),
+                        help="also find each wire and via in the GDS, by the layer map of the .lyt (needs klayout)")
     args = parser.parse_args()
 
     try:
@@ -326,6 +351,7 @@ def main():
         # Windows of the rerouted nets
         grid = grid_of(final)
         nets_of = {}
+        every_shape = []
         for name in rerouted:
             _, properties = split_net(after[name])
             shapes = net_shapes(name, properties, final, widths, vias, scale)
@@ -342,6 +368,14 @@ def main():
                   f"windows {' '.join(f'{c},{r}' for c, r in sorted(windows))}")
             for window in windows:
                 nets_of.setdefault(window, []).append(name)
+            every_shape += shapes
+        if args.gds:
+            missing = uncovered(*args.gds, every_shape)
+            for shape in missing:
+                print(f"not in the GDS: {shape[0]} {' '.join(f'{value:.3f}' for value in shape[1:])}")
+            print(f"{len(every_shape) - len(missing)} of {len(every_shape)} wires and vias lie on their layer in {args.gds[0]}")
+            if missing:
+                fail(f"{len(missing)} wires or vias of the rerouted nets are not in {args.gds[0]}")
     except ParseError as error:
         fail(error)
     except (ValueError, IndexError) as error:
