@@ -145,3 +145,108 @@ Eighteen of the tile's windows and about two thirds of the cluster's have not
 been run through the deck by any draw. More draws, or a run of the whole die
 outside sign-off, would be needed to say that the layouts are clean
 everywhere; neither has been run.
+
+Release 1.2: the windows of the ECO
+-----------------------------------
+
+Release 1.2 changed metal only. Its eco stage routed 4 nets of the tile and
+20 of the top again (``runs/eco_quiet.rst``), and left every other wire and
+every cell as release 1.1 had them. A DRC marker that the ECO caused touches
+a wire or via of one of those nets, so it lies in a window that holds one.
+The draws below were chosen so that the deck reaches those windows.
+
+The layouts are those of the release run of commit 418d7c2, which 8dc0c45
+declares as release 1.2. The DEFs are byte-identical to that run's. The GDS
+files are the working tree's build of the same commit, which its record runs
+signed off, and they differ from the release run's only in the dates of the
+library and structure headers (with those dates zeroed, the md5 values agree).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - md5
+   * - ``build/viq_tile/final/viq_tile.gds``
+     - ``d80238daeb1aa6988acec8b5f84d01e3``
+   * - ``build/viq_tile/final/viq_tile.def``
+     - ``28c129e2e2ae884b134afeac58459cc6``
+   * - ``build/viq_tile/eco/base/viq_tile.def``
+     - ``34d90fa6c30579ae044dd4d2d789c81d``
+   * - ``build/viq_cluster/final/viq_cluster.gds``
+     - ``a3e5750190961c0008f5360ae87155ca``
+   * - ``build/viq_cluster/final/viq_cluster.def``
+     - ``6724e9e11bd86a14a718affc7d864a06``
+   * - ``build/viq_cluster/eco/base/viq_cluster.def``
+     - ``8fb0be2d2b8696e593ca95266221787f``
+
+Windows of the rerouted nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/eco_windows.py`` compares the NETS sections of the base DEF and the
+final DEF net by net, and maps every wire and via of the nets whose routing
+changed onto the check's window grid. It found exactly the nets of
+``runs/eco_quiet.rst``: 4 in the tile, and 20 at the top, 9 of them new. All
+other sections of the two DEFs are equal, and no net was removed. Each wire
+and via that it computed lies on its own layer in the GDS::
+
+  python3 tests/eco_windows.py build/viq_tile/eco/base/viq_tile.def \
+    build/viq_tile/final/viq_tile.def \
+    --lef $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef --list viq_tile.eco.txt
+
+A window is named by its column and row, counted from 0 at the lower left
+corner of the die. The pitch is the die's size over the grid, 9.456 by
+9.480 um on the tile and 9.781 by 9.787 um on the cluster. A net counts in
+every window that its wires or vias overlap. Note that the check clips each
+window with a halo of 0.6 um, and a wire that lies only in that halo is not
+counted for the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - window
+     - rerouted nets in it
+   * - ``viq_tile``
+     - 0,1
+     - ``_03276_``, ``net597``, ``scan_enable_0_5603``, ``spare_valid_lo``
+   * - ``viq_tile``
+     - 0,2
+     - ``_03276_`` (M1 to M4, up to y = 21.9 um)
+   * - ``viq_cluster``
+     - 0,11
+     - ``eco_disp_ready_1_gated``, ``eco_disp_ready_1_n``,
+       ``eco_disp_ready_2_gated_n``, ``eco_disp_ready_3_gated``,
+       ``eco_spare_ready_scan_en_n``, ``net7665``, ``net778``, ``net779``,
+       ``scan_enable_0_552065``, ``spare_ready_hi``, ``spare_ready_lo``
+   * - ``viq_cluster``
+     - 0,12
+     - ``eco_disp_ready_0_gated``, ``eco_disp_ready_1_gated``,
+       ``eco_disp_ready_2_gated``, ``eco_disp_ready_2_gated_n``,
+       ``eco_spare_ready_scan_en_n``, ``net777``, ``net778``, ``net779``,
+       ``spare_ready_hi``, ``spare_ready_lo``
+   * - ``viq_cluster``
+     - 1,11 and 2,11
+     - ``net7665``, ``scan_enable_0_552065``
+   * - ``viq_cluster``
+     - 1,12, 2,12, 3,12 and 4,12
+     - ``net777``, ``net778``, ``net779``
+   * - ``viq_cluster``
+     - 3,11
+     - ``net7665``
+   * - ``viq_cluster``
+     - 4,11
+     - ``eco_ring_out_valid_gated``, ``eco_spare_ring_scan_en_n``,
+       ``net1975``, ``net7665``, ``scan_enable_0_562066``,
+       ``spare_ring_hi``, ``spare_ring_lo``
+   * - ``viq_cluster``
+     - 5,11
+     - ``net1975``, ``net7665``
+   * - ``viq_cluster``
+     - 5,12
+     - ``net7665``, ``net777``, ``net778``, ``net779``
+
+The tile's windows lie at its west edge, around the spare group at the
+``iss_valid`` port. The cluster's twelve lie in the spine at its west end,
+x from 0 to 58.7 um and y from 107.7 to 127.2 um, between the tile rows, so
+none of them is counted apart as a tile's. The tile's two windows recur in
+each of the eight tiles at the top, where the tile's own draws stand for them.
