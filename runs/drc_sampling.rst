@@ -250,3 +250,174 @@ The tile's windows lie at its west edge, around the spare group at the
 x from 0 to 58.7 um and y from 107.7 to 127.2 um, between the tile rows, so
 none of them is counted apart as a tile's. The tile's two windows recur in
 each of the eight tiles at the top, where the tile's own draws stand for them.
+
+Draws on the release 1.2 layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each draw ran sign-off's drc check alone on four cores, in a folder of its
+own::
+
+  taskset -c 8-11 signoff run signoff/viq_tile.toml --only drc -j 4 \
+    --out /var/cache/viq/drc121/viq_tile.drc.default
+  taskset -c 8-11 signoff run signoff/viq_tile.toml --only drc -j 4 --seed 4 \
+    --out /var/cache/viq/drc121/viq_tile.drc.4
+  taskset -c 8-11 signoff run signoff/viq_cluster.toml --only drc -j 4 --seed 2 \
+    --out /var/cache/viq/drc121/viq_cluster.drc.2
+
+The windows that each draw checked, and the ECO windows among them, were read
+back with the lists of ``tests/eco_windows.py``. For the cluster's default
+draw the record run's folder was read (``build/signoff/viq_cluster`` of the
+working tree's build)::
+
+  python3 flow/lib/drc_windows.py --eco viq_tile.eco.txt \
+    /var/cache/viq/drc121/viq_tile.drc.default /var/cache/viq/drc121/viq_tile.drc.4
+  python3 flow/lib/drc_windows.py --blocks build/viq_cluster/final/viq_cluster.def 85.104 85.32 \
+    --eco viq_cluster.eco.txt build/signoff/viq_cluster /var/cache/viq/drc121/viq_cluster.drc.2
+
+The seeds were chosen, not taken in turn. A draw writes the GDS files of all
+its windows before the deck starts, so we started draws, read their windows
+with ``drc_windows.py --drawn`` and stopped them by process id. A stopped
+draw counts as not checked. The tile's seeds 2 and 3 drew no ECO window and
+were stopped, and seed 4, which drew both, was run to the end. The cluster's
+seed 2 was drawn first, then run in full. Its seeds 3 to 6 were drawn to
+find seeds for the windows still open, and stopped once their windows were
+written. Seed 3 was then started in full, late, as described below.
+
+The rerun of the cluster's default draw was stopped after 69 minutes, with the
+deck through about 50 of its 188 windows. The machine was short of memory
+then, and the rerun would have left no time for a draw with a new seed. Its
+188 windows are exactly those of the release run and of the record run of the
+working tree. The record run checked them on the same GDS file (its report
+gives the file's sha256, ``9428f6b0...``, which matches), so the table names
+that run for the default draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - windows checked
+     - markers judged
+     - stock markers, not judged
+     - ECO windows checked
+     - checked in all so far
+     - ECO windows in all so far
+     - minutes on 4 cores
+   * - ``viq_tile``
+     - default
+     - 36 of 81
+     - 0
+     - 28,542 in 11 rules
+     - 0,1
+     - 36 (44%)
+     - 1 of 2
+     - 6
+   * - ``viq_tile``
+     - seed 4
+     - 36 of 81
+     - 0
+     - 29,120 in 11 rules
+     - 0,1 and 0,2
+     - 53 (65%)
+     - 2 of 2
+     - 61
+   * - ``viq_cluster``
+     - default (record run)
+     - 188 of 936
+     - 0
+     - 188,832 in 16 rules
+     - 0,11, 1,12, 2,12, 4,11, 5,11, 5,12
+     - 188 (20%)
+     - 6 of 12
+     - 35 in the record run
+   * - ``viq_cluster``
+     - seed 2
+     - 188 of 936
+     - 0
+     - 185,324 in 15 rules
+     - 1,11, 1,12, 2,11, 4,11, 4,12, 5,11, 5,12
+     - 267 (29%)
+     - 9 of 12
+     - 44
+
+Every draw passed, with the check's own lines, for example those of the
+cluster's seed 2::
+
+  PASS  drc          3 of 3 items passed, 2668 s
+          note: the deck ran on 188 of the die's 936 windows; --seed draws others
+          note: 185324 markers lie in 15 rules that stock blocks break too, and are not judged
+  SIGNOFF PARTIAL viq_cluster (not signed off): 1 passed; not run: lock, design, ...
+
+The verdict is PARTIAL because ``--only drc`` leaves the other checks out. In
+each draw the items ``gds/wires`` and ``gds/cells`` passed as well, so the GDS
+matched its DEF. The minutes are not comparable with the 2-core figures
+above: the draws shared the four cores with each other and with the drawn
+seeds, and the tile's seed 4 ran while other jobs had used up the machine's
+memory.
+
+Which draw checked each ECO window, and which of the drawn seeds would reach
+the windows still open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - window
+     - checked by
+     - drawn, not checked, by
+   * - ``viq_tile``
+     - 0,1
+     - default, seed 4
+     - seeds 2 and 3 draw neither window
+   * - ``viq_tile``
+     - 0,2
+     - seed 4
+     -
+   * - ``viq_cluster``
+     - 0,11
+     - default
+     - seeds 3, 4 and 6
+   * - ``viq_cluster``
+     - 0,12
+     - none
+     - seeds 3, 5 and 6
+   * - ``viq_cluster``
+     - 1,11
+     - seed 2
+     - seeds 3, 4 and 5
+   * - ``viq_cluster``
+     - 1,12
+     - default, seed 2
+     - seed 5
+   * - ``viq_cluster``
+     - 2,11
+     - seed 2
+     - seed 6
+   * - ``viq_cluster``
+     - 2,12
+     - default
+     -
+   * - ``viq_cluster``
+     - 3,11
+     - none
+     - seed 4
+   * - ``viq_cluster``
+     - 3,12
+     - none
+     - none of seeds 2 to 6
+   * - ``viq_cluster``
+     - 4,11, 5,11 and 5,12
+     - default, seed 2
+     - seeds 3 to 6
+   * - ``viq_cluster``
+     - 4,12
+     - seed 2
+     - seeds 3 to 6
+
+Both of the tile's ECO windows have been checked, and 53 of its 81 windows in
+all. Three of the cluster's twelve have not: 0,12, which holds the new gates'
+nets at the ``spare_ready`` group, 3,11 (``net7665``) and 3,12 (``net777``,
+``net778`` and ``net779``). No draw so far has reached 3,12. Of the cluster's
+288 windows outside the tiles, 148 (51%) have been checked by the two draws.
+Seed 3 of the cluster, which reaches 0,12, was started after seed 2 ended and
+had not finished when this record was written, so it counts as not checked.
