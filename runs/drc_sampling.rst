@@ -187,11 +187,13 @@ final DEF net by net, and maps every wire and via of the nets whose routing
 changed onto the check's window grid. It found exactly the nets of
 ``runs/eco_quiet.rst``: 4 in the tile, and 20 at the top, 9 of them new. All
 other sections of the two DEFs are equal, and no net was removed. Each wire
-and via that it computed lies on its own layer in the GDS::
+and via that it computed lies on its own layer in the GDS (236 of the tile,
+875 of the top). The cluster's list is made in the same way::
 
   python3 tests/eco_windows.py build/viq_tile/eco/base/viq_tile.def \
     build/viq_tile/final/viq_tile.def \
-    --lef $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef --list viq_tile.eco.txt
+    --lef $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef --list viq_tile.eco.txt \
+    --gds build/viq_tile/final/viq_tile.gds build/viq_tile/final/klayout.lyt
 
 A window is named by its column and row, counted from 0 at the lower left
 corner of the die. The pitch is the die's size over the grid, 9.456 by
@@ -274,7 +276,8 @@ working tree's build)::
   python3 flow/lib/drc_windows.py --blocks build/viq_cluster/final/viq_cluster.def 85.104 85.32 \
     --eco viq_cluster.eco.txt build/signoff/viq_cluster /var/cache/viq/drc121/viq_cluster.drc.2
 
-The seeds were chosen, not taken in turn. A draw writes the GDS files of all
+The tile's default draw checked the same 36 windows as the release run. The
+seeds were chosen, not taken in turn. A draw writes the GDS files of all
 its windows before the deck starts, so we started draws, read their windows
 with ``drc_windows.py --drawn`` and stopped them by process id. A stopped
 draw counts as not checked. The tile's seeds 2 and 3 drew no ECO window and
