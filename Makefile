@@ -116,7 +116,7 @@ virus-ir-check:
 # Hand-off views of the released layouts, and the tile model against flat timing on them
 release-views-build:
 	+$(MAKE) handoff-views-tile handoff-views-cluster
-	+$(MAKE) -j3 model-accuracy CHECKS_LAYOUT=$(ECO) CHECKS_THREADS=2
+	+$(MAKE) -j2 model-accuracy CHECKS_LAYOUT=$(ECO) CHECKS_THREADS=2
 
 # Each step of the sign-off run writes its log and exit status to SIGNOFF_STEPS; the steps run
 # three at a time, and the run fails afterwards if any step failed. The cluster's runs wait for

@@ -161,6 +161,14 @@ files are the working tree's build of the same commit, which its record runs
 signed off, and they differ from the release run's only in the dates of the
 library and structure headers (with those dates zeroed, the md5 values agree).
 
+The draws were made before release 1.2.1 moved the ECO apart, so the paths
+and commands below are those of release 1.2: ``final/`` held the ECO's
+layout, ``eco/base/`` the layout before it, and ``signoff/viq_tile.toml`` and
+``viq_cluster.toml`` judged the ECO. In release 1.2.1 the same layouts are
+``build/LEVEL/scan_quiet/`` and ``build/LEVEL/final/``, with byte-identical
+DEFs (``runs/eco_quiet.rst``), and ``signoff/LEVEL_scan_quiet.toml`` judges
+the ECO.
+
 .. list-table::
    :header-rows: 1
 

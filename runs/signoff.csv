@@ -9,16 +9,38 @@ viq_cluster,bench_wakeup_select_cycles,1
 viq_cluster,cell_area_um2,4145.84
 viq_cluster,core_area_um2,88687
 viq_cluster,die_area_um2,89604
-viq_cluster,excepted_endpoints,1210
+viq_cluster,excepted_endpoints,1215
 viq_cluster,exceptions,16
-viq_cluster,hold_slack_ns,0.005219
+viq_cluster,hold_slack_ns,0.005169
 viq_cluster,max_delays_ns,6.5
 viq_cluster,period_ns,1.25
-viq_cluster,power_mw,34.6257
-viq_cluster,setup_slack_ns,0.055327
-viq_cluster,synth_cells,19423
+viq_cluster,power_mw,34.6246
+viq_cluster,setup_slack_ns,0.055059
+viq_cluster,synth_cells,19400
 viq_cluster,timed_endpoints,28462
-viq_cluster,wire_length_um,626932
+viq_cluster,wire_length_um,626912
+viq_cluster_scan_quiet,bench_cross_tile_wakeup_cycles,3
+viq_cluster_scan_quiet,bench_dispatch_to_issue_cycles,5
+viq_cluster_scan_quiet,bench_group_drain_cycles,8
+viq_cluster_scan_quiet,bench_scan_quiet_core_cycles,800
+viq_cluster_scan_quiet,bench_scan_quiet_ring_cycles,100
+viq_cluster_scan_quiet,bench_sustained_segments_per_cycle,8
+viq_cluster_scan_quiet,bench_virus_end_ns,13273
+viq_cluster_scan_quiet,bench_virus_start_ns,773
+viq_cluster_scan_quiet,bench_wakeup_select_cycles,1
+viq_cluster_scan_quiet,cell_area_um2,4145.84
+viq_cluster_scan_quiet,core_area_um2,88687
+viq_cluster_scan_quiet,die_area_um2,89604
+viq_cluster_scan_quiet,excepted_endpoints,1210
+viq_cluster_scan_quiet,exceptions,16
+viq_cluster_scan_quiet,hold_slack_ns,0.005219
+viq_cluster_scan_quiet,max_delays_ns,6.5
+viq_cluster_scan_quiet,period_ns,1.25
+viq_cluster_scan_quiet,power_mw,34.6257
+viq_cluster_scan_quiet,setup_slack_ns,0.055327
+viq_cluster_scan_quiet,synth_cells,19423
+viq_cluster_scan_quiet,timed_endpoints,28462
+viq_cluster_scan_quiet,wire_length_um,626932
 viq_tile,bench_cross_tile_wakeup_cycles,3
 viq_tile,bench_dispatch_to_issue_cycles,5
 viq_tile,bench_group_drain_cycles,8
@@ -35,6 +57,27 @@ viq_tile,hold_slack_ns,0.005654
 viq_tile,period_ns,1.25
 viq_tile,power_mw,3.59631
 viq_tile,setup_slack_ns,0.110584
-viq_tile,synth_cells,22085
-viq_tile,timed_endpoints,13443
-viq_tile,wire_length_um,201932
+viq_tile,synth_cells,22087
+viq_tile,timed_endpoints,13444
+viq_tile,wire_length_um,201930
+viq_tile_scan_quiet,bench_cross_tile_wakeup_cycles,3
+viq_tile_scan_quiet,bench_dispatch_to_issue_cycles,5
+viq_tile_scan_quiet,bench_group_drain_cycles,8
+viq_tile_scan_quiet,bench_scan_quiet_core_cycles,800
+viq_tile_scan_quiet,bench_scan_quiet_ring_cycles,100
+viq_tile_scan_quiet,bench_sustained_segments_per_cycle,8
+viq_tile_scan_quiet,bench_virus_end_ns,13273
+viq_tile_scan_quiet,bench_virus_start_ns,773
+viq_tile_scan_quiet,bench_wakeup_select_cycles,1
+viq_tile_scan_quiet,cell_area_um2,3676.35
+viq_tile_scan_quiet,core_area_um2,7078.18
+viq_tile_scan_quiet,die_area_um2,7261.07
+viq_tile_scan_quiet,excepted_endpoints,0
+viq_tile_scan_quiet,exceptions,2
+viq_tile_scan_quiet,hold_slack_ns,0.005654
+viq_tile_scan_quiet,period_ns,1.25
+viq_tile_scan_quiet,power_mw,3.59631
+viq_tile_scan_quiet,setup_slack_ns,0.110584
+viq_tile_scan_quiet,synth_cells,22085
+viq_tile_scan_quiet,timed_endpoints,13443
+viq_tile_scan_quiet,wire_length_um,201932
