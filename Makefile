@@ -142,9 +142,10 @@ signoff-viq_cluster: signoff-viq_tile
 signoff-viq_cluster_$(ECO): signoff-viq_tile_$(ECO)
 virus-ir: signoff-viq_tile_$(ECO) signoff-viq_cluster_$(ECO)
 
-floorplan-%:
-	$(call signoff_step,$@,TILE_DEF=$(BUILD)/viq_tile/$*/viq_tile.def openroad -exit tests/floorplan_check.tcl \
-	  && python3 tests/cluster_floorplan_check.py --def $(BUILD)/viq_cluster/$*/viq_cluster.def)
+# A phony target takes no pattern rule, so each step is named.
+floorplan-final floorplan-$(ECO):
+	$(call signoff_step,$@,TILE_DEF=$(BUILD)/viq_tile/$(@:floorplan-%=%)/viq_tile.def openroad -exit tests/floorplan_check.tcl \
+	  && python3 tests/cluster_floorplan_check.py --def $(BUILD)/viq_cluster/$(@:floorplan-%=%)/viq_cluster.def)
 
 checks-final checks-$(ECO):
 	$(call signoff_step,$@,$(MAKE) checks CHECKS_LAYOUT=$(@:checks-%=%))

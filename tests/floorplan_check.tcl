@@ -97,7 +97,7 @@ set stage [file tail [file dirname $def_file]]
 if {$stage eq "place"} {
   verdict utilization [expr {$utilization <= $target && $utilization >= $target - $placed_allowance}] \
     [format "%.2f%% placed, against %s%% less up to %.1f for the tree and hold buffers" $utilization $target $placed_allowance]
-} elseif {$stage in {eco final}} {
+} elseif {$stage in {repair final} || [file isdirectory eco/$stage]} {
   verdict utilization [expr {abs($utilization - $target) <= $utilization_tolerance}] \
     [format "%.2f%% routed, against %s%% +- %.1f" $utilization $target $utilization_tolerance]
 } else {
