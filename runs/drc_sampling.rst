@@ -366,8 +366,55 @@ above: the draws shared the four cores with each other and with the drawn
 seeds, and the tile's seed 4 ran while other jobs had used up the machine's
 memory.
 
-Which draw checked each ECO window, and which of the drawn seeds would reach
-the windows still open:
+Three more cluster draws were run to the end, to reach the windows that the
+first two had left: seed 3 (0,12) and seed 4 (3,11) with the configuration
+above, on the same layouts, and seed 8 with
+``signoff/viq_cluster_scan_quiet.toml`` of release 1.2.1 on the working
+tree's build of commit 7ea9bb3, whose ECO DEF is byte-identical to the one
+above (``runs/eco_quiet.rst``). Seed 8 was found by drawing seeds 7 and 8 in
+the same way, and it reaches 3,12, which none of seeds 2 to 7 drew::
+
+  taskset -c 8-11 signoff run signoff/viq_cluster.toml --only drc --seed 4 -j 2 \
+    --out /var/cache/viq/drc121/viq_cluster.drc.4.full
+  taskset -c 8-11 signoff run signoff/viq_cluster_scan_quiet.toml --only drc --seed 8 -j 2 \
+    --out /var/cache/viq/drc121b/viq_cluster_scan_quiet.drc.8.full
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows checked
+     - markers judged
+     - stock markers, not judged
+     - ECO windows checked
+     - minutes on 4 cores
+   * - seed 3
+     - 188 of 936
+     - 0
+     - 187,519 in 16 rules
+     - 0,11, 0,12, 1,11, 4,11, 4,12, 5,11, 5,12
+     - 41
+   * - seed 4
+     - 188 of 936
+     - 0
+     - 186,939 in 16 rules
+     - 0,11, 1,11, 3,11, 4,11, 4,12, 5,11, 5,12
+     - 76, beside seed 8
+   * - seed 8
+     - 188 of 936
+     - 0
+     - 187,175 in 16 rules
+     - 0,11, 2,12, 3,12, 4,11, 4,12, 5,11, 5,12
+     - 76, beside seed 4
+
+Each passed (``PASS drc 3 of 3 items``). The window GDS files of seed 3 were
+deleted to free disk space before ``drc_windows.py`` read them back, so its
+windows are those that the same seed drew in its first, stopped start. A
+draw is fixed by its seed: the stopped starts of seeds 4 and 8 drew exactly
+the ECO windows that their full runs then checked, as ``drc_windows.py``
+read them from the full runs' folders.
+
+Which draw checked each ECO window:
 
 .. list-table::
    :header-rows: 1
@@ -375,60 +422,46 @@ the windows still open:
    * - level
      - window
      - checked by
-     - drawn, not checked, by
    * - ``viq_tile``
      - 0,1
      - default, seed 4
-     - seeds 2 and 3 draw neither window
    * - ``viq_tile``
      - 0,2
      - seed 4
-     -
    * - ``viq_cluster``
      - 0,11
-     - default
-     - seeds 3, 4 and 6
+     - default, seeds 3, 4 and 8
    * - ``viq_cluster``
      - 0,12
-     - none
-     - seeds 3, 5 and 6
+     - seed 3
    * - ``viq_cluster``
      - 1,11
-     - seed 2
-     - seeds 3, 4 and 5
+     - seeds 2, 3 and 4
    * - ``viq_cluster``
      - 1,12
      - default, seed 2
-     - seed 5
    * - ``viq_cluster``
      - 2,11
      - seed 2
-     - seed 6
    * - ``viq_cluster``
      - 2,12
-     - default
-     -
+     - default, seed 8
    * - ``viq_cluster``
      - 3,11
-     - none
      - seed 4
    * - ``viq_cluster``
      - 3,12
-     - none
-     - none of seeds 2 to 6
+     - seed 8
    * - ``viq_cluster``
      - 4,11, 5,11 and 5,12
-     - default, seed 2
-     - seeds 3 to 6
+     - default, seeds 2, 3, 4 and 8
    * - ``viq_cluster``
      - 4,12
-     - seed 2
-     - seeds 3 to 6
+     - seeds 2, 3, 4 and 8
 
-Both of the tile's ECO windows have been checked, and 53 of its 81 windows in
-all. Three of the cluster's twelve have not: 0,12, which holds the new gates'
-nets at the ``spare_ready`` group, 3,11 (``net7665``) and 3,12 (``net777``,
-``net778`` and ``net779``). No draw so far has reached 3,12. Of the cluster's
-288 windows outside the tiles, 148 (51%) have been checked by the two draws.
-Seed 3 of the cluster, which reaches 0,12, was started after seed 2 ended and
-had not finished when this record was written, so it counts as not checked.
+Every window that holds a wire or via that the ECO routed again has been
+checked by at least one draw, with no marker judged: both of the tile's and
+all twelve of the cluster's. In all, 53 of the tile's 81 windows have been
+checked on these layouts. On the cluster, seeds 4 and 8 together checked 264
+of the 936 windows; the union with the default draw and seeds 2 and 3 was
+not counted, since seed 3's window files are gone.

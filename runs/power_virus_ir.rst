@@ -265,6 +265,26 @@ tile 0's node).
      - 0.56%
      - 3%
 
+Layouts of release 1.2.1
+------------------------
+
+``make signoff`` now computes the combined figure from its own runs of the
+released (ECO) layouts with ``tests/virus_ir.py``, which reads each rail's
+drop from both levels' sign-off reports, adds them and scales the sum by 1.25.
+It fails on a missing or unreadable ir item and above 3%, and did so on a
+report whose VDD item was damaged and at a limit of 0.5%. In the release run
+of commit 90d06d5 (``runs/release.rst``)::
+
+  # static drop in % of the supply: viq_tile_scan_quiet and viq_cluster_scan_quiet at virus power, and both at 1.25 times it
+  rail       tile      top      sum    x1.25    limit
+  VDD       0.107    0.346    0.453    0.566     3.00
+  VSS       0.114    0.351    0.465    0.582     3.00
+
+The tile draws 3.60 mW and the top 34.63 mW with its eight tiles, against
+3.65 and 35.16 mW on the layouts of release 1.0 above. The top's VDD drop is
+0.346% against 0.425% there; the cluster has been laid out again twice since
+(releases 1.0.1 and 1.1), and where its drop moved was not examined.
+
 Not analysed
 ------------
 

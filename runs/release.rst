@@ -1,6 +1,91 @@
 Release runs
 ============
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 rests on one ``make signoff CPUS=0-7`` from a clean clone of
+commit 90d06d5, with ``build/`` an empty folder. It ended with exit status
+0 after 80 minutes on 15 cores, with sign-off's drc check
+running further draws on four of them::
+
+  SIGNOFF PASS viq_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS viq_tile_scan_quiet: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS viq_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS viq_cluster_scan_quiet: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  signoff: every step passed
+
+The run builds the frozen design (release 1.1) from ``rtl/`` and the ECO of
+release 1.2 on its final layouts (``runs/eco_quiet.rst``), and runs its steps
+three at a time. Each step's log is in ``build/signoff/steps/``. The frozen
+design's configurations have no frozen table; the ECO's judge it from the
+frozen final DEF and hold their goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup at SS
+     - hold at FF
+     - power
+     - IR drop VDD, VSS
+     - frozen: cells added, removed, resized, moved; nets rerouted
+   * - ``viq_tile``
+     - +110.6 ps
+     - +5.65 ps
+     - 3.596 mW
+     - 0.107%, 0.114%
+     - n/a
+   * - ``viq_tile_scan_quiet``
+     - +110.6 ps
+     - +5.65 ps
+     - 3.596 mW
+     - 0.107%, 0.114%
+     - 0, 0, 0, 0; 4
+   * - ``viq_cluster``
+     - +55.1 ps
+     - +5.17 ps
+     - 34.62 mW
+     - 0.345%, 0.351%
+     - n/a
+   * - ``viq_cluster_scan_quiet``
+     - +55.3 ps
+     - +5.22 ps
+     - 34.63 mW
+     - 0.346%, 0.351%
+     - 0, 0, 0, 0; 20
+
+The ECO's goals held: no cell added, removed, resized or moved, 4 and 20
+nets routed again (at most the nets that the ECO scripts rewire), and the
+``scan_quiet`` test checked the outputs in 800 core and 100 ring cycles of
+shift at both levels. Every run matched the figures that ``runs/signoff.csv``
+holds for its configuration (the record check), which the record runs of
+the working tree's build of 7ea9bb3 wrote (commit dec6112). The clone stood
+outside the project's parent folder, so the lock check had nothing to
+compare there (N/A). The configurations were checked against the locked
+files in those record runs and passed.
+
+The project's own steps all passed:
+
+- both floorplan checks and the bump feed points, on both sets of layouts;
+- scan shift through 4 and 37 chains, reset from X, the SLVT share, the
+  spare lists (none used in the frozen design, 2 of the tile's and 9 of the
+  top's in the ECO) and 29,711 top instances, on both sets;
+- flat timing in both modes at SS and FF with the boundary nets joined: on
+  the ECO's layouts insertion 576.1 ps and skew 68.3 ps at SS, hold +5.2 ps
+  at FF; on the frozen design's 575.7 ps, 68.2 ps and +5.2 ps;
+- the gated outputs' slack on both layouts (``make eco-paths-tile``,
+  ``eco-paths-cluster``), with the figures of ``runs/eco_quiet.rst``;
+- the hand-off views of both levels from the ECO's layouts, each checked,
+  and the tile model's accuracy on them: worst optimism +0.89, +1.13 and
+  +1.44 ps on setup and +1.12, +1.32 and +1.97 ps on hold at SS, TT and FF,
+  within the 2 ps that ``doc/integration.rst`` asks an integrator to keep;
+- the drop of both levels at 1.25 times the virus power, 0.566% on VDD and
+  0.582% on VSS against 3% (``tests/virus_ir.py``).
+
+Not in the run: the DRC draws beyond each run's own (``runs/drc_sampling.rst``)
+and CI, which ran on its own clone.
+
 Release 1.2
 -----------
 
