@@ -1,4 +1,6 @@
 # Vector issue cluster. The rules that run synthesis, layout and equivalence are in tools/flow.mk.
+# GRADE picks the speed grade of the single-level targets (800mhz, or 1ghz); the sign-off and CI
+# targets name both grades themselves.
 
 BUILD ?= build
 SIGNOFF_OUT ?= $(BUILD)/signoff
@@ -7,8 +9,9 @@ export BUILD CPUS ECO
 
 level = $(MAKE) -f tools/flow.mk LEVEL=$(1)
 
-include tools/checks.mk
 include eco/eco.mk
+include flow/grades/grade.mk
+include tools/checks.mk
 
 .PHONY: synth-tile synth-cluster place-tile place-cluster views-tile equiv-tile bench
 
@@ -30,25 +33,30 @@ views-tile:
 equiv-tile:
 	+$(call level,viq_tile) equiv
 
-# Lock, design and bench checks of both levels, the frozen design and its ECO, as on every landing
+# Lock, design and bench checks of both levels, the frozen design and its ECO, and the 1.0 GHz
+# grade, as on every landing
 CONFIGS := viq_tile viq_cluster viq_tile_$(ECO) viq_cluster_$(ECO)
+FAST_CONFIGS := viq_tile_1ghz viq_cluster_1ghz
 
 bench: eco-copy
 	status=0; \
-	for config in $(CONFIGS); do \
+	for config in $(CONFIGS) $(FAST_CONFIGS); do \
 	  signoff run signoff/$$config.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$config.bench || status=1; \
 	done; \
 	exit $$status
 
-# Continuous integration: lock, design, bench, mutants and coverage of both levels and their ECO;
-# the tile through placement with its floorplan check, equivalence of the placed netlist with the
-# RTL, the early constraint checks of both levels, and the documents
+# Continuous integration: lock, design, bench, mutants and coverage of both levels and their ECO,
+# and lock, design and bench of the 1.0 GHz grade, whose sources are the ECO's patched files; the
+# tile of each grade through placement with its floorplan check and equivalence of the placed
+# netlist with the RTL, the 1.0 GHz tile's SLVT share against its plan, the early constraint
+# checks of both levels, and the documents
 CI_OUT ?= $(BUILD)/ci
 export FLOW_HOME ?= /opt/orfs/flow
+SLVT_PLAN_PCT ?= 20
 
-.PHONY: ci ci-function ci-tile ci-early docs
+.PHONY: ci ci-function ci-tile ci-tile-1ghz ci-early docs
 
-ci: ci-function ci-tile ci-early docs
+ci: ci-function ci-tile ci-tile-1ghz ci-early docs
 	@echo "ci: every step passed"
 
 ci-function: eco-copy
@@ -56,12 +64,21 @@ ci-function: eco-copy
 	for config in $(CONFIGS); do \
 	  signoff run signoff/$$config.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/$$config.function || status=1; \
 	done; \
+	for config in $(FAST_CONFIGS); do \
+	  signoff run signoff/$$config.toml --only lock,design,bench -j 8 --out $(CI_OUT)/$$config.function || status=1; \
+	done; \
 	exit $$status
 
 ci-tile:
 	+$(call level,viq_tile) place
 	TILE_DEF=$(BUILD)/viq_tile/place/viq_tile.def openroad -exit tests/floorplan_check.tcl
 	+$(call level,viq_tile) equiv
+
+ci-tile-1ghz:
+	+$(call level,viq_tile) GRADE=1ghz place
+	TILE_DEF=$(BUILD)/viq_tile_1ghz/place/viq_tile.def openroad -exit tests/floorplan_check.tcl
+	+$(call level,viq_tile) GRADE=1ghz equiv
+	python3 tests/vt_share.py --top viq_tile --limit $(SLVT_PLAN_PCT) $(BUILD)/viq_tile_1ghz/place/viq_tile.v
 
 ci-early:
 	+$(call level,viq_tile) VIEWS_STAGE=place views
@@ -75,11 +92,15 @@ DOC_PYTHON ?= $(shell python3 -c 'import docutils' 2>/dev/null && echo python3 |
 docs:
 	$(DOC_PYTHON) tests/doc_check.py
 
-# Sign-off of both levels from a clean checkout: the frozen design and its ECO to GDS, the
-# sign-off command on all four, the project's own checks of both sets of layouts, and the
-# hand-off views and the tile model's accuracy on the released (ECO) layouts. Every step runs;
-# the target fails if any of them failed.
-.PHONY: signoff layout-tile layout-cluster eco-tile eco-cluster power-sources-check virus-ir-check release-views-build
+# Sign-off of both levels of both grades from a clean checkout. The 0.8 GHz grade: the frozen
+# design and its ECO to GDS, the sign-off command on all four, the project's own checks of both
+# sets of layouts, and the hand-off views and the tile model's accuracy on the released (ECO)
+# layouts. The 1.0 GHz grade: both levels to GDS, the sign-off command on both, the same checks,
+# views and model accuracy on its final layouts. Then the comparison of the two grades' abstracts
+# and the grade report. Every step runs; the target fails if any of them failed.
+# signoff-800mhz and signoff-1ghz run one grade's steps alone.
+.PHONY: signoff signoff-800mhz signoff-1ghz layout-tile layout-cluster eco-tile eco-cluster
+.PHONY: layout-tile-1ghz layout-cluster-1ghz power-sources-check virus-ir-check release-views-build
 
 # Frozen design
 layout-tile:
@@ -95,28 +116,76 @@ eco-tile: layout-tile
 eco-cluster: eco-tile layout-cluster
 	+$(call level,viq_cluster) eco eco-gds eco-synth
 
+# 1.0 GHz grade
+layout-tile-1ghz:
+	+$(call level,viq_tile) GRADE=1ghz final gds views
+
+layout-cluster-1ghz: layout-tile-1ghz
+	+$(call level,viq_cluster) GRADE=1ghz final gds
+
 # The checks below read the layouts as built, and build nothing themselves.
-# The committed bump feed points must be those of the layouts just built.
+# The committed bump feed points, which both grades share, must be those of the layouts just
+# built; POWER_LAYOUTS names the cluster's layout folders under BUILD.
+POWER_LAYOUTS ?= viq_cluster/final viq_cluster/$(ECO)
 power-sources-check: SHELL := /bin/bash
 power-sources-check:
-	for layout in final $(ECO); do \
-	  python3 flow/viq_cluster/power_sources.py $(BUILD)/viq_cluster/$$layout/viq_cluster.def | grep -v '^#' \
-	    > $(BUILD)/viq_cluster/$$layout/power_sources.toml || exit 1; \
+	for layout in $(POWER_LAYOUTS); do \
+	  python3 flow/viq_cluster/power_sources.py $(BUILD)/$$layout/viq_cluster.def | grep -v '^#' \
+	    > $(BUILD)/$$layout/power_sources.toml || exit 1; \
 	  grep -A1 '^\[power\]' signoff/viq_cluster.settings.toml | tail -1 \
-	    | cmp -s - <(grep '^sources.VDD' $(BUILD)/viq_cluster/$$layout/power_sources.toml) \
+	    | cmp -s - <(grep '^sources.VDD' $(BUILD)/$$layout/power_sources.toml) \
 	    || { echo "signoff/viq_cluster.settings.toml holds other bump feed points than flow/viq_cluster/power_sources.py gives for $$layout"; exit 1; }; \
 	done
 
-# Drop of both levels together at 1.25 times the virus power, from the released layouts' runs
+# Drop of both levels together at 1.25 times the virus power, from the released layouts' runs;
+# VIRUS_IR_CONFIGS names the tile's and the cluster's configurations.
 VIRUS_IR_LIMIT_PCT ?= 3
+VIRUS_IR_CONFIGS ?= viq_tile_$(ECO) viq_cluster_$(ECO)
 virus-ir-check:
-	python3 tests/virus_ir.py --limit $(VIRUS_IR_LIMIT_PCT) $(SIGNOFF_OUT)/viq_tile_$(ECO)/report.json \
-	  $(SIGNOFF_OUT)/viq_cluster_$(ECO)/report.json
+	python3 tests/virus_ir.py --limit $(VIRUS_IR_LIMIT_PCT) $(VIRUS_IR_CONFIGS:%=$(SIGNOFF_OUT)/%/report.json)
 
-# Hand-off views of the released layouts, and the tile model against flat timing on them
+# Hand-off views of the released layouts, and the tile model against flat timing on them;
+# RELEASE_LAYOUT is the ECO's folder at 0.8 GHz and final at 1.0 GHz (GRADE=1ghz).
+RELEASE_LAYOUT ?= $(ECO)
 release-views-build:
-	+$(MAKE) handoff-views-tile handoff-views-cluster
-	+$(MAKE) -j2 model-accuracy CHECKS_LAYOUT=$(ECO) CHECKS_THREADS=2
+	+$(MAKE) handoff-views-tile handoff-views-cluster HANDOFF_LAYOUT=$(RELEASE_LAYOUT)
+	+$(MAKE) -j2 model-accuracy CHECKS_LAYOUT=$(RELEASE_LAYOUT) CHECKS_THREADS=2
+
+# Abstracts of both grades, which must agree in size and pins so that either drops into the
+# same place
+LEF_COMPARE := $(SIGNOFF_OUT)/lef_compare
+.PHONY: lef-compare-check grade-report-build
+lef-compare-check:
+	@mkdir -p $(LEF_COMPARE)
+	status=0; \
+	for level in viq_tile viq_cluster; do \
+	  python3 tests/lef_compare.py $(BUILD)/handoff/$$level/$$level.lef $(BUILD)/handoff_1ghz/$$level/$$level.lef \
+	    > $(LEF_COMPARE)/$$level.rpt 2>&1 || status=1; \
+	  tail -1 $(LEF_COMPARE)/$$level.rpt; \
+	done; \
+	exit $$status
+
+# Port-group slack, the loop's cells and area by kind of each level and grade, on the routed
+# layouts
+grade_report_dir := $(SIGNOFF_OUT)/grade_report
+# $(call grade_report_run,LEVEL,GRADE,LAYOUT FOLDER)
+define grade_report_run
+	@mkdir -p $(grade_report_dir)
+	LEVEL=$(1) LAYOUT=$(BUILD)/$(3)/$(1).odb SPEF=$(BUILD)/$(3)/$(1).spef \
+	  SDC_FILE=$(BUILD)/grades/$(2)/$(1)/func.sdc LIB_FILES="$(call checks_libs,$(1),SS)" \
+	  TILE_LIB=$(if $(filter viq_cluster,$(1)),$(BUILD)/$(if $(filter 1ghz,$(2)),viq_tile_1ghz/views,viq_tile/$(ECO)/views)/viq_tile_slow.lib) \
+	  PLATFORM_DIR=$(checks_platform) REPORT=$(grade_report_dir)/$(1)_$(2).rpt \
+	  laypnr -threads $(CHECKS_THREADS) -exit tests/grade_report.tcl > $(grade_report_dir)/$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(grade_report_dir)/$(1)_$(2).log; exit 1; }
+	@cat $(grade_report_dir)/$(1)_$(2).rpt
+endef
+grade-report-build:
+	+$(MAKE) GRADE=800mhz $(BUILD)/grades/800mhz/viq_tile/func.sdc $(BUILD)/grades/800mhz/viq_cluster/func.sdc
+	+$(MAKE) GRADE=1ghz $(BUILD)/grades/1ghz/viq_tile/func.sdc $(BUILD)/grades/1ghz/viq_cluster/func.sdc
+	$(call grade_report_run,viq_tile,800mhz,viq_tile/$(ECO))
+	$(call grade_report_run,viq_tile,1ghz,viq_tile_1ghz/final)
+	$(call grade_report_run,viq_cluster,800mhz,viq_cluster/$(ECO))
+	$(call grade_report_run,viq_cluster,1ghz,viq_cluster_1ghz/final)
 
 # Each step of the sign-off run writes its log and exit status to SIGNOFF_STEPS; the steps run
 # three at a time, and the run fails afterwards if any step failed. The cluster's runs wait for
@@ -124,9 +193,13 @@ release-views-build:
 # alone runs its tile's first.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_STEPS := $(SIGNOFF_OUT)/steps
-signoff_steps := signoff-viq_tile signoff-viq_tile_$(ECO) checks-final checks-$(ECO) \
+signoff_steps_800mhz := signoff-viq_tile signoff-viq_tile_$(ECO) checks-final checks-$(ECO) \
   signoff-viq_cluster signoff-viq_cluster_$(ECO) floorplan-final floorplan-$(ECO) power-sources \
   eco-paths release-views virus-ir
+signoff_steps_1ghz := signoff-viq_tile_1ghz signoff-viq_cluster_1ghz checks-1ghz floorplan-1ghz \
+  power-sources-1ghz release-views-1ghz virus-ir-1ghz
+signoff_steps_both := lef-compare grade-report
+signoff_steps := $(signoff_steps_800mhz) $(signoff_steps_1ghz) $(signoff_steps_both)
 
 # $(call signoff_step,STEP,COMMAND)
 define signoff_step
@@ -135,12 +208,16 @@ define signoff_step
 @{ $(2); } > $(SIGNOFF_STEPS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_STEPS)/$(1).status; tail -3 $(SIGNOFF_STEPS)/$(1).log
 endef
 
-.PHONY: signoff-steps $(signoff_steps)
-$(CONFIGS:%=signoff-%):
+.PHONY: signoff-steps-800mhz signoff-steps-1ghz signoff-steps $(signoff_steps)
+$(CONFIGS:%=signoff-%) $(FAST_CONFIGS:%=signoff-%):
 	$(call signoff_step,$@,signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(@:signoff-%=%))
 signoff-viq_cluster: signoff-viq_tile
 signoff-viq_cluster_$(ECO): signoff-viq_tile_$(ECO)
+signoff-viq_cluster_1ghz: signoff-viq_tile_1ghz
 virus-ir: signoff-viq_tile_$(ECO) signoff-viq_cluster_$(ECO)
+virus-ir-1ghz: signoff-viq_tile_1ghz signoff-viq_cluster_1ghz
+lef-compare: release-views release-views-1ghz
+grade-report: release-views release-views-1ghz
 
 # A phony target takes no pattern rule, so each step is named.
 floorplan-final floorplan-$(ECO):
@@ -156,17 +233,55 @@ eco-paths:
 power-sources virus-ir release-views:
 	$(call signoff_step,$@,$(MAKE) $@-$(if $(filter release-views,$@),build,check))
 
+# 1.0 GHz grade
+checks-1ghz:
+	$(call signoff_step,$@,$(MAKE) checks GRADE=1ghz CHECKS_LAYOUT=final)
+
+floorplan-1ghz:
+	$(call signoff_step,$@,TILE_DEF=$(BUILD)/viq_tile_1ghz/final/viq_tile.def openroad -exit tests/floorplan_check.tcl \
+	  && python3 tests/cluster_floorplan_check.py --def $(BUILD)/viq_cluster_1ghz/final/viq_cluster.def)
+
+power-sources-1ghz:
+	$(call signoff_step,$@,$(MAKE) power-sources-check POWER_LAYOUTS=viq_cluster_1ghz/final)
+
+virus-ir-1ghz:
+	$(call signoff_step,$@,$(MAKE) virus-ir-check VIRUS_IR_CONFIGS="viq_tile_1ghz viq_cluster_1ghz")
+
+release-views-1ghz:
+	$(call signoff_step,$@,$(MAKE) release-views-build GRADE=1ghz RELEASE_LAYOUT=final)
+
+# Both grades
+lef-compare grade-report:
+	$(call signoff_step,$@,$(MAKE) $@-$(if $(filter grade-report,$@),build,check))
+
+signoff-steps-800mhz: $(signoff_steps_800mhz)
+signoff-steps-1ghz: $(signoff_steps_1ghz)
 signoff-steps: $(signoff_steps)
 
-signoff: eco-cluster
+# $(call signoff_verdict,STEPS)
+define signoff_verdict
+@failed=""; \
+for step in $(1); do \
+  test "$$(cat $(SIGNOFF_STEPS)/$$step.status 2>/dev/null)" = 0 || failed="$$failed $$step"; \
+done; \
+if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+echo "signoff: every step passed"
+endef
+
+signoff: eco-cluster layout-cluster-1ghz
 	rm -rf $(SIGNOFF_STEPS)
 	+$(MAKE) -j3 signoff-steps
-	@failed=""; \
-	for step in $(signoff_steps); do \
-	  test "$$(cat $(SIGNOFF_STEPS)/$$step.status 2>/dev/null)" = 0 || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	$(call signoff_verdict,$(signoff_steps))
+
+signoff-800mhz: eco-cluster
+	rm -rf $(SIGNOFF_STEPS)
+	+$(MAKE) -j3 signoff-steps-800mhz
+	$(call signoff_verdict,$(signoff_steps_800mhz))
+
+signoff-1ghz: layout-cluster-1ghz
+	rm -rf $(SIGNOFF_STEPS)
+	+$(MAKE) -j3 signoff-steps-1ghz
+	$(call signoff_verdict,$(signoff_steps_1ghz))
 
 # Layout picture of the released cluster for the README, and of the places that the ECO rewired
 # on M2 to M4 in the tile and at the top

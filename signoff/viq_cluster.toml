@@ -1,5 +1,5 @@
 # Frozen design of the cluster: the layout of release 1.1
-include = ["signoff/viq_cluster.limits.toml", "signoff/viq_cluster.settings.toml"]
+include = ["signoff/viq_cluster.limits.toml", "signoff/viq_cluster.settings.toml", "signoff/viq_cluster.800mhz.toml"]
 design = "design.json"
 patience = 4
 

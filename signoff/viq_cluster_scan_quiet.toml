@@ -1,6 +1,6 @@
 # Release 1.2 of the cluster: the ECO eco/scan_quiet on the frozen layout, metal only, with
 # the tile's ECO layout in its eight places
-include = ["signoff/viq_cluster.limits.toml", "signoff/viq_cluster.settings.toml"]
+include = ["signoff/viq_cluster.limits.toml", "signoff/viq_cluster.settings.toml", "signoff/viq_cluster.800mhz.toml"]
 design = "eco/scan_quiet/viq_cluster.json"
 patience = 4
 

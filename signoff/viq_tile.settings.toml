@@ -1,31 +1,12 @@
-# Modes, port budgets, scan and mutant settings of the tile, which the frozen design and its
-# ECO share
+# Port budgets, scan and mutant settings of the tile that every speed grade shares, and the
+# frozen design and its ECO. Each grade's modes and issue-link budgets are in
+# signoff/viq_tile.GRADE.toml.
 
-[[mode]]
-name = "func"
-sdc = ["flow/viq_tile/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/viq_tile/shift.sdc"]
-
-# Port budgets of the tile, derived from the cluster's: spine registers at the inner edge,
-# issue link through port buffers in the outer channel
+# Port budgets of the tile, derived from the cluster's: spine registers at the inner edge, at
+# the same delay in every grade
 [[timing.port]]
 name = "core_clk"
 driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "iss_credit"
-modes = ["func"]
-input_ns = [0.0, 0.75]
-driver = "BUFx2_ASAP7_75t_L"
-
-[[timing.port]]
-name = "iss_*"
-modes = ["func"]
-output_ns = [0.0, 0.725]
-load_ff = 5
 
 [[timing.port]]
 name = "free_count*"

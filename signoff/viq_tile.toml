@@ -1,5 +1,5 @@
 # Frozen design of the tile: the layout of release 1.1
-include = ["signoff/viq_tile.limits.toml", "signoff/viq_tile.settings.toml"]
+include = ["signoff/viq_tile.limits.toml", "signoff/viq_tile.settings.toml", "signoff/viq_tile.800mhz.toml"]
 design = "designs/viq_tile.json"
 patience = 2
 

@@ -1,5 +1,5 @@
 # Release 1.2 of the tile: the ECO eco/scan_quiet on the frozen layout, metal only
-include = ["signoff/viq_tile.limits.toml", "signoff/viq_tile.settings.toml"]
+include = ["signoff/viq_tile.limits.toml", "signoff/viq_tile.settings.toml", "signoff/viq_tile.800mhz.toml"]
 design = "eco/scan_quiet/viq_tile.json"
 patience = 2
 

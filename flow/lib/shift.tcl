@@ -4,7 +4,7 @@
 source flow/lib/report.tcl
 read_db $::env(STAGE_IN)/$::level.odb
 set ::clock_tree_built 1
-read_sdc flow/$::level/shift.sdc
+read_sdc $::env(SHIFT_SDC_FILE)
 set_layout_rules
 
 # The mode holds scan_en at 1, and at a clock gate's SE pin that leaves the

@@ -11,7 +11,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(STAGE_OUT)/$level.spef
 }
 set ::clock_tree_built 1
-read_sdc flow/$level/shift.sdc
+read_sdc $::env(SHIFT_SDC_FILE)
 # As in the shift pass, scan_en is held at the scan flops and left free at the clock gates.
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]

@@ -120,6 +120,18 @@ proc upsize_limit_drivers {} {
 # whose wires move their neighbours, so the next extraction decides whether
 # another round is needed. Hold is repaired at ends under the aim. Fill cells,
 # if given, are taken out for the repair and put back ahead of the routing.
+# Hold repair with the delay cells of HOLD_CELLS freed for it alone
+proc repair_hold {margin args} {
+  set cells [expr {$::env(HOLD_CELLS) eq "" ? {} : [get_lib_cells $::env(HOLD_CELLS)]}]
+  if {[llength $cells] > 0} {
+    unset_dont_use $cells
+  }
+  repair_timing -hold -hold_margin $margin {*}$args
+  if {[llength $cells] > 0} {
+    set_dont_use $cells
+  }
+}
+
 proc repair_routed {target aim fill_cells} {
   for {set round 1} {$round <= 3} {incr round} {
     extract_routed $::level.round$round
@@ -137,7 +149,7 @@ proc repair_routed {target aim fill_cells} {
     if {$limits > 0} {
       upsize_limit_drivers
     }
-    repair_timing -hold -hold_margin $aim -hold_missed_only
+    repair_hold $aim -hold_missed_only
     detailed_placement
     global_route -end_incremental
     if {[llength $fill_cells] > 0} {

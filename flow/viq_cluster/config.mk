@@ -17,6 +17,9 @@ export SYNTH_BLACKBOXES = viq_tile
 export SYNTH_DONT_USE = $(DONT_USE_CELLS) SDF*
 export SLVT_PRICE = 0.04
 
+# Delay cells that hold repair may take besides buffers; empty takes none
+export HOLD_CELLS =
+
 # Routing
 # M8 and M9 carry power only.
 export MIN_ROUTING_LAYER = M2

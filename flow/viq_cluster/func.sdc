@@ -1,6 +1,11 @@
 # Vector issue cluster, functional mode (ps, fF)
+# The speed grade's values (flow/grades/GRADE.sdc) are read first.
 
-create_clock -name core_clk -period 1250 [get_ports core_clk]
+if {![info exists ::grade_core_period]} {
+  error "the speed grade's values are not set: read flow/grades/GRADE.sdc first"
+}
+set core_period $::grade_core_period
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 38 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -51,24 +56,31 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
+# Core-clock port budgets as shares of the core period, the same at every speed grade:
+# dispatch and scan 40%, load, writeback and issue 50%, flush 44.8% (500, 625 and 560 ps at
+# 1.25 ns)
+set dispatch_budget [expr {$core_period * 400 / 1000}]
+set link_budget [expr {$core_period * 500 / 1000}]
+set flush_budget [expr {$core_period * 448 / 1000}]
+
 # Dispatch at the west edge
-set_input_delay {*}$core_outside -max 500 $dispatch_inputs
+set_input_delay {*}$core_outside -max $dispatch_budget $dispatch_inputs
 set_input_delay {*}$core_outside -min 0 $dispatch_inputs
-set_output_delay {*}$core_outside -max 500 $dispatch_outputs
+set_output_delay {*}$core_outside -max $dispatch_budget $dispatch_outputs
 set_output_delay {*}$core_outside -min 0 $dispatch_outputs
 
 # Load return tags and flush at the west edge
-set_input_delay {*}$core_outside -max 625 $load_inputs
+set_input_delay {*}$core_outside -max $link_budget $load_inputs
 set_input_delay {*}$core_outside -min 0 $load_inputs
-set_input_delay {*}$core_outside -max 560 $flush_inputs
+set_input_delay {*}$core_outside -max $flush_budget $flush_inputs
 set_input_delay {*}$core_outside -min 0 $flush_inputs
 
 # Writeback tags and issue links at the outer tile edges
-set_input_delay {*}$core_outside -max 625 $writeback_inputs
+set_input_delay {*}$core_outside -max $link_budget $writeback_inputs
 set_input_delay {*}$core_outside -min 0 $writeback_inputs
-set_input_delay {*}$core_outside -max 625 $issue_inputs
+set_input_delay {*}$core_outside -max $link_budget $issue_inputs
 set_input_delay {*}$core_outside -min 0 $issue_inputs
-set_output_delay {*}$core_outside -max 625 $issue_outputs
+set_output_delay {*}$core_outside -max $link_budget $issue_outputs
 set_output_delay {*}$core_outside -min 0 $issue_outputs
 
 # Register ring
@@ -78,11 +90,11 @@ set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Scan
-set_input_delay {*}$core_outside -max 500 $test_inputs
+set_input_delay {*}$core_outside -max $dispatch_budget $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
-set_input_delay {*}$core_outside -max 500 $core_scan_inputs
+set_input_delay {*}$core_outside -max $dispatch_budget $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 500 $core_scan_outputs
+set_output_delay {*}$core_outside -max $dispatch_budget $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$ring_outside -max 4000 $ring_scan_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_scan_inputs
@@ -93,7 +105,7 @@ set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
 # Both resets are asserted asynchronously and released through viq_reset_sync in their own
 # domain. We bound the raw port to one core period and drop its hold check, since release
 # is timed by the synchronizer.
-set_max_delay 1250 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 # Hold is met by the synchronizer's stages, not at the port.
 set_false_path -hold -from $reset_inputs
 # The resets also force disp_ready, iss_valid and ring_out_valid to 0 through the
@@ -103,11 +115,11 @@ set_false_path -hold -from $reset_inputs
 # Ring to core: the request level crosses through viq_sync, and the data behind it is held
 # until the core side sees the synchronized request two core cycles later at the earliest.
 # One core period bounds the data path.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Hold does not apply to data that is held across the handshake.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Core to ring: the acknowledge and the fetched word cross the same way, and one core
 # period keeps the word settled well inside the first ring cycle.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Hold does not apply to data that is held across the handshake.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

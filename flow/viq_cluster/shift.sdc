@@ -1,4 +1,11 @@
 # Vector issue cluster, scan shift mode (ps, fF)
+# The speed grade's values (flow/grades/GRADE.sdc) are read first: the bounds on the resets and
+# crossings keep the functional core period.
+
+if {![info exists ::grade_core_period]} {
+  error "the speed grade's values are not set: read flow/grades/GRADE.sdc first"
+}
+set core_period $::grade_core_period
 
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
@@ -51,20 +58,20 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # The resets stay asynchronous, and test_mode routes them around their synchronizers. We
 # keep the functional bound of one core period and drop hold, since the tester holds them
 # inactive while the chains shift.
-set_max_delay 1250 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 # Hold does not apply to a reset that is static during shift.
 set_false_path -hold -from $reset_inputs
 # The resets also force disp_ready, iss_valid and ring_out_valid to 0 without a clock. A bound
 # that ends at a port includes its output delay, so these get one core period plus 4000 ps.
-set_max_delay 5250 -ignore_clock_latency -from $reset_inputs -to [get_ports {disp_ready* iss_valid* ring_out_valid}]
+set_max_delay [expr {$core_period + 4000}] -ignore_clock_latency -from $reset_inputs -to [get_ports {disp_ready* iss_valid* ring_out_valid}]
 
 # Crossings between core_clk and ring_clk
 # No chain mixes the clocks, and the handshake through viq_sync works as in functional
 # mode, so each direction keeps its bound of one core period.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Hold does not apply to data that is held across the handshake.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Core to ring, bounded in the same way.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Hold does not apply to data that is held across the handshake.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

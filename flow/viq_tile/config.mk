@@ -20,6 +20,11 @@ export CORE_UTILIZATION = 52
 # 0 leaves out the extra M5 straps over the wakeup compare array, for a plain 5.4 um grid
 export PDN_COMPARE_STRAPS = 1
 
+# Delay cells that hold repair may take besides buffers; empty takes none
+export HOLD_CELLS =
+
 # Routing
+# Moves of the setup repair on global routes; empty allows every move.
+export ROUTE_SETUP_MOVES =
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -39,7 +39,7 @@ read_sdc $::env(SDC_FILE)
 # cluster reads worse than the tile alone.
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 6
+repair_hold 6
 detailed_placement
 check_placement
 

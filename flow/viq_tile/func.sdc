@@ -1,6 +1,10 @@
 # Vector issue tile, functional mode (ps, fF)
+# The speed grade's values (flow/grades/GRADE.sdc) are read first.
 
-create_clock -name core_clk -period 1250 [get_ports core_clk]
+if {![info exists ::grade_core_period]} {
+  error "the speed grade's values are not set: read flow/grades/GRADE.sdc first"
+}
+create_clock -name core_clk -period $::grade_core_period [get_ports core_clk]
 set_clock_uncertainty -setup 38 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -38,13 +42,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Spine registers at the inner edge
-set_input_delay {*}$outside -max 300 $spine_inputs
+set_input_delay {*}$outside -max $::grade_tile_spine_in $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
-set_output_delay {*}$outside -max 300 $spine_outputs
+set_output_delay {*}$outside -max $::grade_tile_spine_out $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
 # Issue link through the port buffers in the outer channel
-set_input_delay {*}$outside -max 750 $link_inputs
+set_input_delay {*}$outside -max $::grade_tile_credit_in $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
-set_output_delay {*}$outside -max 725 $link_outputs
+set_output_delay {*}$outside -max $::grade_tile_issue_out $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs

@@ -18,8 +18,9 @@ global_route -congestion_report_file $::env(STAGE_OUT)/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 6
+set moves [expr {$::env(ROUTE_SETUP_MOVES) eq "" ? {} : [list -sequence $::env(ROUTE_SETUP_MOVES)]}]
+repair_timing -setup {*}$moves
+repair_hold 6
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -1,0 +1,90 @@
+{
+  "top": "viq_cluster",
+  "files": [
+    "build/eco/scan_quiet/rtl/viq_pkg.sv",
+    "build/eco/scan_quiet/rtl/viq_clock_gate.sv",
+    "build/eco/scan_quiet/rtl/viq_wakeup_compare.sv",
+    "build/eco/scan_quiet/rtl/viq_select.sv",
+    "build/eco/scan_quiet/rtl/viq_entry_array.sv",
+    "build/eco/scan_quiet/rtl/viq_tile.sv",
+    "build/eco/scan_quiet/rtl/viq_sync.sv",
+    "build/eco/scan_quiet/rtl/viq_reset_sync.sv",
+    "build/eco/scan_quiet/rtl/viq_scoreboard.sv",
+    "build/eco/scan_quiet/rtl/viq_wakeup_dist.sv",
+    "build/eco/scan_quiet/rtl/viq_column.sv",
+    "build/eco/scan_quiet/rtl/viq_dispatch.sv",
+    "build/eco/scan_quiet/rtl/viq_ring.sv",
+    "build/eco/scan_quiet/rtl/viq_cluster.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "viq_tb",
+    "files": [
+      "build/eco/scan_quiet/model/viq_model_pkg.sv",
+      "build/eco/scan_quiet/tb/viq_stimulus_pkg.sv",
+      "build/eco/scan_quiet/tb/viq_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=virus",
+      "+test=latency",
+      "+test=wakeup",
+      "+test=operands",
+      "+test=flush",
+      "+test=config",
+      "+test=core_reset",
+      "+test=ring_reset+scan_quiet",
+      "+test=reset_sweep",
+      "+test=status",
+      "+test=random +seed=7"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/scan_quiet/model/viq_model_pkg.sv",
+  "macros": [
+    "viq_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/viq_cluster/config.mk",
+    "sdc": [
+      "flow/viq_cluster/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_segments_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

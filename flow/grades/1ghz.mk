@@ -1,0 +1,18 @@
+# Speed grade 1.0 GHz: core_clk at 1.0 ns, on the 0.8 GHz grade's outline, pins and grid. Its
+# source is release 1.2's function, the frozen RTL with the scan_quiet ECO's patch, taken from
+# the patched copy that eco/eco.mk makes; its netlist is synthesized from that copy, with no
+# ECO on a layout.
+GRADE_SUFFIX := _1ghz
+grade_design.viq_tile := designs/viq_tile_1ghz.json
+grade_design.viq_cluster := designs/viq_cluster_1ghz.json
+GRADE_SOURCES := $(ECO_COPY)/applied
+
+# Tile settings
+# The tile must route at 52% as at 0.8 GHz. Setup repair on global routes sized up some 1,300
+# cells for margin on paths that already met, and hold repair took buffers where the kit's
+# smallest delay cell does with less area. Threshold swaps alone on global routes, and that
+# cell for hold, took the routed tile from 53.2% to 52.4%.
+ifeq ($(LEVEL),viq_tile)
+export ROUTE_SETUP_MOVES = vt_swap
+export HOLD_CELLS = */HB1xp67_ASAP7_75t_L
+endif

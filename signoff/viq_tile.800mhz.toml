@@ -1,0 +1,25 @@
+# Tile, 0.8 GHz grade: core_clk at 1.25 ns: modes, with the grade's values (flow/grades/800mhz.sdc)
+# read ahead of each mode's constraints, and the issue link's budgets, which follow the top's
+# period; they equal those in flow/grades/800mhz.sdc
+
+[[mode]]
+name = "func"
+sdc = ["flow/grades/800mhz.sdc", "flow/viq_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/grades/800mhz.sdc", "flow/viq_tile/shift.sdc"]
+
+# Issue link through port buffers in the outer channel: the top's 50% of the period outside
+# the cluster, its port buffer, and 50 ps of margin
+[[timing.port]]
+name = "iss_credit"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "iss_*"
+modes = ["func"]
+output_ns = [0.0, 0.725]
+load_ff = 5
