@@ -1,6 +1,7 @@
 # Checks of the routed layouts beside sign-off: scan shift, reset from X, flat timing, SLVT share,
-# spare cells. CHECKS_LAYOUT names the layouts: final (the frozen design) or the ECO's folder.
-# Each level's reports go to BUILD/LEVEL/CHECKS_LAYOUT/checks.
+# spare cells. CHECKS_LAYOUT names the layouts: final (the frozen design) or the ECO's folder;
+# GRADE the speed grade (flow/grades/grade.mk, included ahead of this file). Each level's reports
+# go to BUILD/LEVEL<grade suffix>/CHECKS_LAYOUT/checks.
 
 BUILD ?= build
 ECO ?= scan_quiet
@@ -30,18 +31,19 @@ checks_block.viq_tile :=
 checks_block.viq_cluster := viq_tile
 checks_define.viq_tile :=
 checks_define.viq_cluster := -D CLUSTER
-checks_layout = $(BUILD)/$(1)/$(CHECKS_LAYOUT)/$(1)
+checks_dir = $(BUILD)/$(1)$(GRADE_SUFFIX)/$(CHECKS_LAYOUT)
+checks_layout = $(call checks_dir,$(1))/$(1)
 checks_tile := $(call checks_layout,viq_tile)
 checks_cluster := $(call checks_layout,viq_cluster)
 checks_netlists.viq_tile := $(checks_tile).v
 checks_netlists.viq_cluster := $(checks_cluster).v $(checks_tile).v
 checks_spefs.viq_tile := $(checks_tile).spef
-checks_stitch := $(BUILD)/viq_cluster/$(CHECKS_LAYOUT)/stitch
+checks_stitch := $(call checks_dir,viq_cluster)/stitch
 checks_spefs.viq_cluster := $(checks_stitch)/viq_cluster.spef $(checks_stitch)/viq_tile.spef
-checks_tile_views.final := $(BUILD)/viq_tile/views
+checks_tile_views.final := $(BUILD)/viq_tile$(GRADE_SUFFIX)/views
 checks_tile_views.$(ECO) := $(BUILD)/viq_tile/$(ECO)/views
 checks_tile_views := $(checks_tile_views.$(CHECKS_LAYOUT))
-checks_spare_list.final = flow/$(1)/spares.txt
+checks_spare_list.final = flow/$(1)/spares$(GRADE_SUFFIX).txt
 checks_spare_list.$(ECO) = eco/$(ECO)/$(1)_spares.txt
 
 # The top's SPEF with each net across a tile's edge joined to every copy's part of it,
@@ -55,24 +57,24 @@ $(checks_spefs.viq_cluster) &: tests/spef_stitch.py $(checks_cluster).spef $(che
 
 # $(call checks_timing,LEVEL,MODE,CORNER)
 define checks_timing
-flat-timing-$(checks_name.$(1))-$(2)-$(3): $(checks_netlists.$(1)) $(checks_spefs.$(1))
-	@mkdir -p $(BUILD)/$(1)/$(CHECKS_LAYOUT)/checks
-	@echo "sta tests/flat_timing.tcl > $(BUILD)/$(1)/$(CHECKS_LAYOUT)/checks/flat_$(2)_$(3).log"
-	@LEVEL=$(1) MODE=$(2) CORNER=$(3) SIGNOFF_MODE=$(2) SDC_FILE=flow/$(1)/$(2).sdc \
+flat-timing-$(checks_name.$(1))-$(2)-$(3): $(checks_netlists.$(1)) $(checks_spefs.$(1)) $(call grade_sdc,$(1),$(2))
+	@mkdir -p $(call checks_dir,$(1))/checks
+	@echo "sta tests/flat_timing.tcl > $(call checks_dir,$(1))/checks/flat_$(2)_$(3).log"
+	@LEVEL=$(1) MODE=$(2) CORNER=$(3) SIGNOFF_MODE=$(2) SDC_FILE=$(call grade_sdc,$(1),$(2)) \
 	  NETLISTS="$(checks_netlists.$(1))" SPEF_FILE=$(word 1,$(checks_spefs.$(1))) \
 	  BLOCK="$(checks_block.$(1))" BLOCK_SPEF="$(word 2,$(checks_spefs.$(1)))" \
 	  LIB_FILES="$(call checks_libs,$(1),$(checks_corner_lib.$(3)))" \
 	  INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
-	  REPORT=$(BUILD)/$(1)/$(CHECKS_LAYOUT)/checks/flat_$(2)_$(3).rpt \
+	  REPORT=$(call checks_dir,$(1))/checks/flat_$(2)_$(3).rpt \
 	  sta -no_splash -threads $(CHECKS_THREADS) -exit tests/flat_timing.tcl \
-	  > $(BUILD)/$(1)/$(CHECKS_LAYOUT)/checks/flat_$(2)_$(3).log 2>&1 \
-	  || { grep -v '^Warning' $(BUILD)/$(1)/$(CHECKS_LAYOUT)/checks/flat_$(2)_$(3).log | tail -20; exit 1; }
-	@cat $(BUILD)/$(1)/$(CHECKS_LAYOUT)/checks/flat_$(2)_$(3).rpt
+	  > $(call checks_dir,$(1))/checks/flat_$(2)_$(3).log 2>&1 \
+	  || { grep -v '^Warning' $(call checks_dir,$(1))/checks/flat_$(2)_$(3).log | tail -20; exit 1; }
+	@cat $(call checks_dir,$(1))/checks/flat_$(2)_$(3).rpt
 endef
 
 # $(call checks_level,LEVEL)
 define checks_level
-$(1)_checks := $(BUILD)/$(1)/$(CHECKS_LAYOUT)/checks
+$(1)_checks := $(call checks_dir,$(1))/checks
 $(1)_timing := $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-$(checks_name.$(1))-$(mode)-$(corner)))
 
 .PHONY: checks-$(checks_name.$(1)) scan-shift-$(checks_name.$(1)) reset-x-$(checks_name.$(1))
@@ -144,7 +146,7 @@ instances-cluster: $(checks_cluster).odb
 # Run alone or with -j 2 at CHECKS_THREADS=2 to stay on four cores.
 checks_corner_lib.typical := TT
 checks_pin := $(if $(CPUS),taskset -c $(CPUS))
-model_accuracy := $(BUILD)/viq_cluster/$(CHECKS_LAYOUT)/checks/model_accuracy
+model_accuracy := $(call checks_dir,viq_cluster)/checks/model_accuracy
 model_accuracy_corners := slow typical fast
 model_accuracy_modes := func shift
 model_accuracy_inputs := tests/model_accuracy.tcl $(checks_cluster).v $(checks_cluster).spef
@@ -163,11 +165,11 @@ endef
 
 # $(call model_accuracy_sessions,MODE,CORNER)
 define model_accuracy_sessions
-$(model_accuracy)/model_$(1)_$(2).txt: $(model_accuracy_inputs) flow/viq_cluster/$(1).sdc \
+$(model_accuracy)/model_$(1)_$(2).txt: $(model_accuracy_inputs) $(call grade_sdc,viq_cluster,$(1)) \
   $(checks_tile_views)/viq_tile_$(2).lib
 	$$(call model_accuracy_run,model,$(1),$(2),\
 	  $(call checks_libs,viq_cluster,$(checks_corner_lib.$(2))) $(checks_tile_views)/viq_tile_$(2).lib,\
-	  $(checks_cluster).v,$(checks_cluster).spef,flow/viq_cluster/$(1).sdc)
+	  $(checks_cluster).v,$(checks_cluster).spef,$(call grade_sdc,viq_cluster,$(1)))
 
 $(model_accuracy)/flat_$(1)_$(2).txt: $(model_accuracy)/model_$(1)_$(2).txt $(model_accuracy_inputs) \
   $(checks_tile).v $(checks_spefs.viq_cluster)
@@ -198,11 +200,11 @@ eco_paths_lib.fast := FF
 
 # $(call eco_paths_run,LEVEL,LAYOUT,MODE)
 define eco_paths_run
-$(BUILD)/$(1)/$(ECO)/checks/eco_paths/$(2)_$(3).txt: $(call eco_paths_layout.$(2),$(1)).odb tests/eco_paths.tcl
+$(BUILD)/$(1)/$(ECO)/checks/eco_paths/$(2)_$(3).txt: $(call eco_paths_layout.$(2),$(1)).odb tests/eco_paths.tcl $(call grade_sdc,$(1),$(3))
 	@mkdir -p $$(dir $$@)
 	@echo "laypnr tests/eco_paths.tcl > $$(@:.txt=.log)"
 	@LAYOUT=$(call eco_paths_layout.$(2),$(1)).odb SPEF=$(call eco_paths_layout.$(2),$(1)).spef \
-	  SDC_FILE=flow/$(1)/$(3).sdc MODE=$(3) PORTS="$(eco_paths_ports.$(1))" \
+	  SDC_FILE=$(call grade_sdc,$(1),$(3)) MODE=$(3) PORTS="$(eco_paths_ports.$(1))" \
 	  SLOW_LIB_FILES="$(call checks_libs,$(1),SS)" FAST_LIB_FILES="$(call checks_libs,$(1),FF)" \
 	  TILE_VIEWS="$(eco_paths_views.$(1).$(2))" REPORT=$$@ \
 	  $(checks_pin) laypnr -threads $(CHECKS_THREADS) -exit tests/eco_paths.tcl > $$(@:.txt=.log) 2>&1 \

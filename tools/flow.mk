@@ -8,6 +8,9 @@
 #   EQCHECK_STAGE  stage whose netlist eqcheck proves against the RTL (place; synth also serves)
 #   VIEWS_STAGE    stage whose database the tile's views are written from (final; CI takes place)
 #   ECO            the ECO on the frozen design, a folder of eco/ (scan_quiet)
+#   GRADE          the speed grade, a pair of files in flow/grades/ (800mhz, the default, or
+#                  1ghz); a grade writes BUILD/LEVEL<suffix>/, where the suffix is empty at
+#                  800mhz and _1ghz at 1ghz. ECO targets belong to the 800mhz grade.
 #
 # Frozen design: synth, floorplan, place, cts, shift, route, repair, final; gds; views (tile);
 # equiv. The shift stage repairs in scan shift mode behind the clock tree; the route stage ends
@@ -27,7 +30,8 @@
 #   STAGE_IN            folder of the previous stage, holding LEVEL.odb and LEVEL.def
 #   STAGE_OUT           folder into which the stage writes LEVEL.odb and LEVEL.def
 #   SYNTH_NETLIST       the synthesized netlist
-#   SDC_FILE            flow/LEVEL/func.sdc; the shift stage reads flow/LEVEL/shift.sdc
+#   SDC_FILE            the grade's values and flow/LEVEL/func.sdc, joined in BUILD/grades/
+#   SHIFT_SDC_FILE      the same for flow/LEVEL/shift.sdc, which the shift stage reads
 #   PLATFORM_DIR, TECH_LEF, SC_LEFS
 #   SLOW_LIB_FILES, FAST_LIB_FILES, TYPICAL_LIB_FILES
 #   TILE_VIEWS          the tile's LEF and Liberty by corner (cluster stages)
@@ -51,12 +55,15 @@ EQCHECK_STAGE ?= place
 VIEWS_STAGE ?= final
 include eco/eco.mk
 
+# The grade's settings come after the level's, which they may override.
 CONFIG := flow/$(LEVEL)/config.mk
 include $(CONFIG)
 CONFIG_VARS := $(filter-out THREADS,$(shell sed -n 's/^export \([A-Z_0-9]*\) .*/\1/p' $(CONFIG)))
+include flow/grades/grade.mk
+export GRADE
 
 PIN := $(if $(CPUS),taskset -c $(CPUS))
-BUILD_DIR := $(BUILD)/$(LEVEL)
+BUILD_DIR := $(BUILD)/$(LEVEL)$(GRADE_SUFFIX)
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan place cts shift route repair final views equiv tile-views gds
@@ -81,19 +88,19 @@ export FAST_LIB_FILES := $(strip $(call corner_libs,FF))
 export TYPICAL_LIB_FILES := $(strip $(call corner_libs,TT))
 
 # Design
-design_json.viq_tile := designs/viq_tile.json
-design_json.viq_cluster := design.json
-DESIGN_JSON := $(design_json.$(LEVEL))
+DESIGN_JSON := $(grade_design.$(LEVEL))
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 export LEVEL
-export SDC_FILE := flow/$(LEVEL)/func.sdc
+export SDC_FILE := $(call grade_sdc,$(LEVEL),func)
+export SHIFT_SDC_FILE := $(call grade_sdc,$(LEVEL),shift)
+SDC_FILES := $(SDC_FILE) $(SHIFT_SDC_FILE)
 export SYNTH_NETLIST := $(BUILD_DIR)/synth/$(LEVEL).v
 ECO_DIR := $(BUILD_DIR)/$(ECO)
 ECO_DESIGN_JSON := eco/$(ECO)/$(LEVEL).json
 ECO_RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN_JSON))
 ECO_NETLIST := $(ECO_DIR)/synth/$(LEVEL).v
 VIEW_CORNERS := slow fast typical
-FINAL_TILE_VIEWS := $(BUILD)/viq_tile/views
+FINAL_TILE_VIEWS := $(BUILD)/viq_tile$(GRADE_SUFFIX)/views
 ECO_TILE_VIEWS := $(BUILD)/viq_tile/$(ECO)/views
 view_files = $(1)/viq_tile.lef $(VIEW_CORNERS:%=$(1)/viq_tile_%.lib)
 
@@ -115,7 +122,7 @@ config_settings = $(foreach name,$(CONFIG_VARS),$(name)=$($(name)))
 
 # Synthesis of RTL into a folder: $(call synthesis,FOLDER,RTL FILES,DESIGN FILE,PREREQUISITES)
 define synthesis
-$(1)/inputs.md5: FORCE $(4)
+$(1)/inputs.md5: FORCE $(4) $(SDC_FILE)
 	$$(call stamp,$$@,$(2) $(3) tools/synth.tcl $(SDC_FILE) $(CONFIG),$$(shell gatesyn --version) $$(config_settings))
 
 $(1)/$(LEVEL).v: export SYNTH_OUT = $(1)
@@ -130,8 +137,8 @@ endef
 
 synth: $(SYNTH_NETLIST)
 eco-synth: $(ECO_NETLIST)
-$(eval $(call synthesis,$(BUILD_DIR)/synth,$(RTL_FILES),$(DESIGN_JSON)))
-$(eval $(call synthesis,$(ECO_DIR)/synth,$(ECO_RTL_FILES),$(ECO_DESIGN_JSON),$(ECO_COPY)/applied))
+$(eval $(call synthesis,$(BUILD_DIR)/synth,$(RTL_FILES),$(DESIGN_JSON),$(GRADE_SOURCES)))
+$(eval $(call synthesis,$(ECO_DIR)/synth,$(ECO_RTL_FILES),$(ECO_DESIGN_JSON),$(ECO_COPY)/applied eco-grade))
 
 # Layout stages
 STAGES := floorplan place cts shift route repair final
@@ -157,8 +164,8 @@ tile_views.viq_cluster := $(FINAL_TILE_VIEWS)
 define layout_stage
 $(1): $(database.$(1))
 
-$(BUILD_DIR)/$(1)/inputs.md5: FORCE $(database.$(previous.$(1))) $(level_depends.$(LEVEL))
-	$$(call stamp,$$@,$(database.$(previous.$(1))) flow/$(LEVEL)/$(1).tcl $(helper_scripts) $(wildcard flow/$(LEVEL)/*.sdc) $(CONFIG) $(level_inputs.$(LEVEL)),$$(shell laypnr --version) $$(config_settings))
+$(BUILD_DIR)/$(1)/inputs.md5: FORCE $(database.$(previous.$(1))) $(level_depends.$(LEVEL)) $(SDC_FILES)
+	$$(call stamp,$$@,$(database.$(previous.$(1))) flow/$(LEVEL)/$(1).tcl $(helper_scripts) $(SDC_FILES) $(CONFIG) $(level_inputs.$(LEVEL)),$$(shell laypnr --version) $$(config_settings))
 
 $(database.$(1)): export STAGE = $(1)
 $(database.$(1)): export STAGE_IN = $(BUILD_DIR)/$(previous.$(1))
@@ -183,8 +190,8 @@ eco_tile_views.viq_tile :=
 eco_tile_views.viq_cluster := $(ECO_TILE_VIEWS)
 eco: $(eco_database)
 
-$(ECO_DIR)/inputs.md5: FORCE $(database.final) $(eco_depends.$(LEVEL))
-	$(call stamp,$@,$(database.final) eco/$(ECO)/$(LEVEL).tcl $(wildcard eco/*.tcl) $(helper_scripts) $(wildcard flow/$(LEVEL)/*.sdc) $(CONFIG) $(eco_inputs.$(LEVEL)),$(shell laypnr --version) $(config_settings))
+$(ECO_DIR)/inputs.md5: FORCE $(database.final) $(eco_depends.$(LEVEL)) $(SDC_FILES) eco-grade
+	$(call stamp,$@,$(database.final) eco/$(ECO)/$(LEVEL).tcl $(wildcard eco/*.tcl) $(helper_scripts) $(SDC_FILES) $(CONFIG) $(eco_inputs.$(LEVEL)),$(shell laypnr --version) $(config_settings))
 
 $(eco_database): export STAGE = $(ECO)
 $(eco_database): export STAGE_IN = $(BUILD_DIR)/final
@@ -195,9 +202,14 @@ $(eco_database): $(ECO_DIR)/inputs.md5
 	@test -f $(ECO_DIR)/$(LEVEL).def || { echo "$(ECO) wrote no $(LEVEL).def"; exit 1; }
 	$(call run,$(ECO_DIR)/shift.rpt,laypnr -threads $(THREADS) -exit flow/lib/shift_report.tcl)
 
+# ECO targets belong to the 0.8 GHz grade, whose final layouts the ECO starts from.
+.PHONY: eco-grade
+eco-grade:
+	@test -z "$(GRADE_SUFFIX)" || { echo "the ECO $(ECO) applies to the 800mhz grade only, not to GRADE=$(GRADE)"; exit 1; }
+
 # The cluster places the tile by its hand-off views, which the tile's own flow keeps up to date.
 tile-views:
-	$(MAKE) -f tools/flow.mk LEVEL=viq_tile BUILD=$(BUILD) ECO=$(ECO) views
+	$(MAKE) -f tools/flow.mk LEVEL=viq_tile BUILD=$(BUILD) ECO=$(ECO) GRADE=$(GRADE) views
 
 tile-eco-views:
 	$(MAKE) -f tools/flow.mk LEVEL=viq_tile BUILD=$(BUILD) ECO=$(ECO) eco-views
@@ -207,7 +219,7 @@ tile-eco-views:
 # layout read its extracted parasitics; those of a placed one estimate them.
 # $(call views_rule,FOLDER,DATABASE FOLDER)
 define views_rule
-$(1)/inputs.md5: FORCE $(2)/$(LEVEL).odb
+$(1)/inputs.md5: FORCE $(2)/$(LEVEL).odb $(SDC_FILE)
 	$$(call stamp,$$@,$(2)/$(LEVEL).odb flow/$(LEVEL)/views.tcl $(SDC_FILE) $(CONFIG),$$(shell laypnr --version) $$(config_settings))
 
 $(1)/$(LEVEL)_slow.lib: export LIB_FILES = $(SLOW_LIB_FILES)
@@ -267,5 +279,5 @@ gds_cells := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(cal
 
 gds: $(BUILD_DIR)/final/$(LEVEL).gds
 eco-gds: $(ECO_DIR)/$(LEVEL).gds
-$(eval $(call gds_rule,$(BUILD_DIR)/final,$(BUILD)/viq_tile/final,$(FINAL_TILE_VIEWS)))
+$(eval $(call gds_rule,$(BUILD_DIR)/final,$(BUILD)/viq_tile$(GRADE_SUFFIX)/final,$(FINAL_TILE_VIEWS)))
 $(eval $(call gds_rule,$(ECO_DIR),$(BUILD)/viq_tile/$(ECO),$(ECO_TILE_VIEWS)))

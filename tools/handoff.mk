@@ -1,5 +1,6 @@
-# Hand-off views of both levels, written from the released layouts into $(BUILD)/handoff/LEVEL/.
-# HANDOFF_LAYOUT names them: the ECO's folder (the release), or final for the frozen design.
+# Hand-off views of both levels, written from the released layouts into
+# $(BUILD)/handoff<grade suffix>/LEVEL/. HANDOFF_LAYOUT names them: the ECO's folder (the 0.8 GHz
+# grade's release), or final for the frozen design and for the 1.0 GHz grade (GRADE=1ghz).
 # Included by the root Makefile after tools/checks.mk, whose library lists it takes.
 #
 # Views of one level: handoff-views-tile, handoff-views-cluster (the layouts as they stand).
@@ -9,7 +10,7 @@
 
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
-HANDOFF ?= $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff$(GRADE_SUFFIX)
 HANDOFF_THREADS ?= 3
 HANDOFF_LAYOUT ?= $(ECO)
 
@@ -25,7 +26,8 @@ handoff_corners := slow fast typical
 handoff_modes := func shift
 
 # $(call handoff_env,LEVEL): settings of every hand-off script
-handoff_env = LEVEL=$(1) LAYOUT=$(BUILD)/$(1)/$(HANDOFF_LAYOUT)/$(1) THREADS=$(HANDOFF_THREADS) \
+handoff_dir = $(BUILD)/$(1)$(GRADE_SUFFIX)/$(HANDOFF_LAYOUT)
+handoff_env = LEVEL=$(1) LAYOUT=$(call handoff_dir,$(1))/$(1) THREADS=$(HANDOFF_THREADS) \
   PLATFORM_DIR=$(checks_platform) TILE_VIEWS=$(handoff_tile_views.$(1)) \
   SLOW_LIB_FILES="$(call checks_libs,$(1),SS)" FAST_LIB_FILES="$(call checks_libs,$(1),FF)" \
   TYPICAL_LIB_FILES="$(call checks_libs,$(1),TT)"
@@ -40,7 +42,7 @@ endef
 
 # $(call handoff_level,LEVEL)
 define handoff_level
-handoff_inputs.$(1) := $(BUILD)/$(1)/$(HANDOFF_LAYOUT)/$(1).odb $(BUILD)/$(1)/$(HANDOFF_LAYOUT)/$(1).spef flow/handoff/common.tcl \
+handoff_inputs.$(1) := $(call handoff_dir,$(1))/$(1).odb $(call handoff_dir,$(1))/$(1).spef flow/handoff/common.tcl \
   $(if $(handoff_tile_views.$(1)),$(handoff_corners:%=$(handoff_tile_views.$(1))/viq_tile_%.lib))
 handoff_sdc.$(1) := $(handoff_modes:%=$(HANDOFF)/$(1)/$(1)_%.sdc)
 handoff_lib.$(1) := $(handoff_corners:%=$(HANDOFF)/$(1)/$(1)_%.lib)
@@ -49,16 +51,16 @@ handoff_layout.$(1) := $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF
 handoff_checks.$(1) := $(handoff_modes:%=$(HANDOFF)/$(1)/work/sdc_check_%.rpt) $(HANDOFF)/$(1)/work/lef_check.rpt
 
 # Stand-alone constraints, one file a mode
-$(HANDOFF)/$(1)/$(1)_%.sdc: flow/$(1)/%.sdc flow/handoff/sdc.tcl $$(handoff_inputs.$(1))
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(GRADE_SDC_DIR)/$(1)/%.sdc flow/handoff/sdc.tcl $$(handoff_inputs.$(1))
 	$$(call handoff_run,$(1),$(HANDOFF)/$(1)/work/sdc_$$*.log,flow/handoff/sdc.tcl,MODE=$$* SIGNOFF_MODE=$$* SDC_FILE=$$< OUT=$$@)
 
 # Slack under the project's SDC and under the stand-alone file, each in a fresh session; they must agree
-$(HANDOFF)/$(1)/work/sdc_check_%.rpt: $(HANDOFF)/$(1)/$(1)_%.sdc flow/handoff/slack.tcl
+$(HANDOFF)/$(1)/work/sdc_check_%.rpt: $(HANDOFF)/$(1)/$(1)_%.sdc $(GRADE_SDC_DIR)/$(1)/%.sdc flow/handoff/slack.tcl
 	$$(call handoff_run,$(1),$(HANDOFF)/$(1)/work/slack_$$*_project.log,flow/handoff/slack.tcl,\
-	  SIGNOFF_MODE=$$* STANDALONE=0 SDC_FILE=flow/$(1)/$$*.sdc OUT=$(HANDOFF)/$(1)/work/slack_$$*_project.txt)
+	  SIGNOFF_MODE=$$* STANDALONE=0 SDC_FILE=$(GRADE_SDC_DIR)/$(1)/$$*.sdc OUT=$(HANDOFF)/$(1)/work/slack_$$*_project.txt)
 	$$(call handoff_run,$(1),$(HANDOFF)/$(1)/work/slack_$$*_standalone.log,flow/handoff/slack.tcl,\
 	  STANDALONE=1 SDC_FILE=$$< OUT=$(HANDOFF)/$(1)/work/slack_$$*_standalone.txt)
-	@{ echo "# $(1), mode $$*: worst slack in ps under flow/$(1)/$$*.sdc and under $$<, by tools/handoff.mk"; \
+	@{ echo "# $(1), mode $$*: worst slack in ps under $(GRADE_SDC_DIR)/$(1)/$$*.sdc and under $$<, by tools/handoff.mk"; \
 	  paste $(HANDOFF)/$(1)/work/slack_$$*_project.txt $(HANDOFF)/$(1)/work/slack_$$*_standalone.txt; } > $$@.new
 	@cat $$@.new
 	@diff -q $(HANDOFF)/$(1)/work/slack_$$*_project.txt $(HANDOFF)/$(1)/work/slack_$$*_standalone.txt \
@@ -71,14 +73,14 @@ $(HANDOFF)/$(1)/$(1)_%.lib $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/$(1)/$(1)_fun
 	  CORNER=$$* SDC_FILE=$$< OUT_DIR=$(HANDOFF)/$(1) WORK_DIR=$(HANDOFF)/$(1)/work)
 
 # Abstract, netlist and chain order, and the check of the abstract against the layout
-$$(handoff_layout.$(1)) &: $(BUILD)/$(1)/$(HANDOFF_LAYOUT)/$(1).odb flow/handoff/layout.tcl flow/handoff/chains.tcl \
+$$(handoff_layout.$(1)) &: $(call handoff_dir,$(1))/$(1).odb flow/handoff/layout.tcl flow/handoff/chains.tcl \
   flow/handoff/common.tcl flow/lib/scan.tcl $(handoff_tile_chains.$(1))
 	$$(call handoff_run,$(1),$(HANDOFF)/$(1)/work/layout.log,flow/handoff/layout.tcl,\
 	  OUT_DIR=$(HANDOFF)/$(1) TILE_CHAINS=$(handoff_tile_chains.$(1)))
 	@grep -E '^(rows|chain)' $(HANDOFF)/$(1)/work/layout.log
 
-$(HANDOFF)/$(1)/work/lef_check.rpt: $(HANDOFF)/$(1)/$(1).lef $(BUILD)/$(1)/$(HANDOFF_LAYOUT)/$(1).def flow/handoff/check_lef.py
-	python3 flow/handoff/check_lef.py --lef $$< --def $(BUILD)/$(1)/$(HANDOFF_LAYOUT)/$(1).def > $$@.new; \
+$(HANDOFF)/$(1)/work/lef_check.rpt: $(HANDOFF)/$(1)/$(1).lef $(call handoff_dir,$(1))/$(1).def flow/handoff/check_lef.py
+	python3 flow/handoff/check_lef.py --lef $$< --def $(call handoff_dir,$(1))/$(1).def > $$@.new; \
 	  status=$$$$?; cat $$@.new; test $$$$status = 0 && mv $$@.new $$@
 
 handoff_files.$(1) := $$(handoff_sdc.$(1)) $$(handoff_lib.$(1)) $$(handoff_spef.$(1)) $$(handoff_layout.$(1)) \
@@ -92,11 +94,11 @@ $(foreach level,viq_tile viq_cluster,$(eval $(call handoff_level,$(level))))
 handoff_gds := $(HANDOFF)/viq_cluster/viq_cluster.gds
 handoff_files.viq_cluster += $(handoff_gds)
 
-$(handoff_gds): $(BUILD)/viq_cluster/$(HANDOFF_LAYOUT)/viq_cluster.gds $(BUILD)/viq_cluster/$(HANDOFF_LAYOUT)/viq_cluster.def \
-  $(BUILD)/viq_tile/$(HANDOFF_LAYOUT)/viq_tile.def flow/handoff/check_gds.py
+$(handoff_gds): $(call handoff_dir,viq_cluster)/viq_cluster.gds $(call handoff_dir,viq_cluster)/viq_cluster.def \
+  $(call handoff_dir,viq_tile)/viq_tile.def flow/handoff/check_gds.py
 	@mkdir -p $(HANDOFF)/viq_cluster/work
-	python3 flow/handoff/check_gds.py --gds $< --def $(BUILD)/viq_cluster/$(HANDOFF_LAYOUT)/viq_cluster.def \
-	  $(BUILD)/viq_tile/$(HANDOFF_LAYOUT)/viq_tile.def > $(HANDOFF)/viq_cluster/work/gds_check.rpt; \
+	python3 flow/handoff/check_gds.py --gds $< --def $(call handoff_dir,viq_cluster)/viq_cluster.def \
+	  $(call handoff_dir,viq_tile)/viq_tile.def > $(HANDOFF)/viq_cluster/work/gds_check.rpt; \
 	  status=$$?; cat $(HANDOFF)/viq_cluster/work/gds_check.rpt; test $$status = 0
 	cp $< $@
 
