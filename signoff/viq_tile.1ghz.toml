@@ -1,6 +1,6 @@
 # Tile, 1.0 GHz grade: core_clk at 1.0 ns: modes, with the grade's values (flow/grades/1ghz.sdc)
-# read ahead of each mode's constraints, and the issue link's budgets, which follow the top's
-# period; they equal those in flow/grades/1ghz.sdc
+# read ahead of each mode's constraints, and the budgets of the issue link and scan ports, which
+# follow the top's period; they equal those in flow/grades/1ghz.sdc
 
 [[mode]]
 name = "func"
@@ -23,3 +23,12 @@ name = "iss_*"
 modes = ["func"]
 output_ns = [0.0, 0.6]
 load_ff = 5
+
+# Scan ports, carried along the spine from and to the west edge
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10

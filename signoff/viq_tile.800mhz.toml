@@ -1,6 +1,6 @@
 # Tile, 0.8 GHz grade: core_clk at 1.25 ns: modes, with the grade's values (flow/grades/800mhz.sdc)
-# read ahead of each mode's constraints, and the issue link's budgets, which follow the top's
-# period; they equal those in flow/grades/800mhz.sdc
+# read ahead of each mode's constraints, and the budgets of the issue link and scan ports, which
+# follow the top's period; they equal those in flow/grades/800mhz.sdc
 
 [[mode]]
 name = "func"
@@ -23,3 +23,12 @@ name = "iss_*"
 modes = ["func"]
 output_ns = [0.0, 0.725]
 load_ff = 5
+
+# Scan ports, at the spine's budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10

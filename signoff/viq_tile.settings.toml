@@ -45,14 +45,6 @@ input_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.3]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_pct = [0, 40]

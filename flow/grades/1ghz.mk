@@ -8,11 +8,14 @@ grade_design.viq_cluster := designs/viq_cluster_1ghz.json
 GRADE_SOURCES := $(ECO_COPY)/applied
 
 # Tile settings
-# The tile must route at 52% as at 0.8 GHz. Setup repair on global routes sized up some 1,300
-# cells for margin on paths that already met, and hold repair took buffers where the kit's
-# smallest delay cell does with less area. Threshold swaps alone on global routes, and that
-# cell for hold, took the routed tile from 53.2% to 52.4%.
+# The tile must route at 52% as at 0.8 GHz. Synthesis at the full period upsized port paths
+# that the layout's port buffers meet anyway; aiming it at 1.1 ns took 15 um2 off the placed
+# tile. Setup repair on global routes sized up some 1,300 cells for margin on paths that had
+# met, where threshold swaps give the same at no area. Hold repair took buffers where the kit's
+# smallest delay cell does with less area, and the repairs keep no slack beyond their target.
 ifeq ($(LEVEL),viq_tile)
+export SYNTH_AIM = 1.1
 export ROUTE_SETUP_MOVES = vt_swap
 export HOLD_CELLS = */HB1xp67_ASAP7_75t_L
+export SPEND_SLACK = 1
 endif

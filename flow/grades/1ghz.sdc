@@ -12,3 +12,10 @@ set ::grade_tile_spine_out 300
 # of margin
 set ::grade_tile_credit_in 625
 set ::grade_tile_issue_out 600
+# Scan ports: the top carries them up to 300 um along the spine from and to the west edge,
+# about 380 ps at SS, with 40% of the period (400 ps) outside the cluster. With 20 ps of
+# margin that leaves 160 ps inside the tile. At the spine's 300 ps, a chain that ended on a
+# flop of the 19-load tag bus took 290 ps to scan_out, and hold cells on scan_in took as
+# much; the top then missed both by 100 to 250 ps.
+set ::grade_tile_scan_in 800
+set ::grade_tile_scan_out 800

@@ -11,3 +11,6 @@ set ::grade_tile_spine_out 300
 # Issue link: 625 ps outside the cluster plus the port buffer, and 50 ps of margin
 set ::grade_tile_credit_in 750
 set ::grade_tile_issue_out 725
+# Scan ports: the same as the spine's
+set ::grade_tile_scan_in 300
+set ::grade_tile_scan_out 300

@@ -22,6 +22,9 @@ proc set_layout_rules {} {
     -clock M4-$::env(MAX_ROUTING_LAYER)
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
+  if {[info exists ::env(SPEND_SLACK)] && $::env(SPEND_SLACK) == 1} {
+    set_opt_config -spend_slack 1
+  }
 }
 
 proc read_netlist {} {

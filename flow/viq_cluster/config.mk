@@ -16,9 +16,13 @@ export SYNTH_BLACKBOXES = viq_tile
 # The layout swaps plain flops for scan flops, so synthesis maps to DFFHQN only.
 export SYNTH_DONT_USE = $(DONT_USE_CELLS) SDF*
 export SLVT_PRICE = 0.04
+# Share of the period that synthesis aims at
+export SYNTH_AIM = 1
 
 # Delay cells that hold repair may take besides buffers; empty takes none
 export HOLD_CELLS =
+# 1 lets placement and setup repair give slack beyond their target back for area
+export SPEND_SLACK = 0
 
 # Routing
 # M8 and M9 carry power only.

@@ -14,6 +14,8 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
 # The layout swaps plain flops for scan flops, so synthesis maps to DFFHQN only.
 export SYNTH_DONT_USE = $(DONT_USE_CELLS) SDF*
 export SLVT_PRICE = 0.04
+# Share of the period that synthesis aims at
+export SYNTH_AIM = 1
 
 # Floorplan
 export CORE_UTILIZATION = 52
@@ -22,6 +24,8 @@ export PDN_COMPARE_STRAPS = 1
 
 # Delay cells that hold repair may take besides buffers; empty takes none
 export HOLD_CELLS =
+# 1 lets placement and setup repair give slack beyond their target back for area
+export SPEND_SLACK = 0
 
 # Routing
 # Moves of the setup repair on global routes; empty allows every move.

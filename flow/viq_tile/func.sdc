@@ -24,8 +24,10 @@ if {![info exists ::hand_off_views]} {
 }
 
 # Port groups
-set spine_inputs [get_ports {core_rst_n wr0_* wr1_* tag_* flush_* cfg_credits* scan_en scan_in*}]
-set spine_outputs [get_ports {free_count* scan_out*}]
+set spine_inputs [get_ports {core_rst_n wr0_* wr1_* tag_* flush_* cfg_credits* scan_en}]
+set spine_outputs [get_ports free_count*]
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
 set link_inputs [get_ports iss_credit]
 set link_outputs [get_ports {iss_valid iss_payload*}]
 
@@ -33,9 +35,11 @@ set link_outputs [get_ports {iss_valid iss_payload*}]
 if {![info exists ::hand_off_views]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports core_clk]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $spine_inputs
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $scan_inputs
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $link_inputs
 }
 set_load 10 $spine_outputs
+set_load 10 $scan_outputs
 set_load 5 $link_outputs
 
 source /opt/signoff/sdc.tcl
@@ -46,6 +50,12 @@ set_input_delay {*}$outside -max $::grade_tile_spine_in $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max $::grade_tile_spine_out $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
+
+# Scan ports, which the top carries along the spine from and to the west edge
+set_input_delay {*}$outside -max $::grade_tile_scan_in $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $::grade_tile_scan_out $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
 
 # Issue link through the port buffers in the outer channel
 set_input_delay {*}$outside -max $::grade_tile_credit_in $link_inputs
