@@ -9,7 +9,8 @@ read_liberty {*}$::env(LIB_FILES)
 set_dont_use $::env(SYNTH_DONT_USE)
 
 # SLVT counts as this much larger than its LVT twin, which keeps it to the paths that need it.
-set_layout_estimate -figures [list leak_price $::env(SLVT_PRICE)]
+# The aim is the share of the period that synthesis times its paths to.
+set_layout_estimate -figures [list leak_price $::env(SLVT_PRICE) aim $::env(SYNTH_AIM)]
 
 # Registers keep the RTL's names and polarity, so that the layout can swap them for scan flops
 # and the equivalence check can pair them. Without this, registers that are equal or constant
