@@ -51,6 +51,9 @@ if {$::env(LEVEL) eq "viq_tile"} {
     "ring_* out" {} [get_ports {ring_out_valid ring_out_data*}] \
     "registers to tiles" $registers $tile_inputs \
     "tiles to registers" $tile_outputs $registers \
+    "ring node's issued count" $registers [get_pins -of_objects [get_cells u_ring.issued*] -filter "name == D"] \
+    "scan_in to tiles" [get_ports scan_in*] $tile_inputs \
+    "tiles to scan_out" $tile_outputs [get_ports scan_out*] \
     "registers" $registers $registers]
   set loop_pattern {}
 }
@@ -63,11 +66,17 @@ foreach {name from to} $groups {
   if {$to ne ""} {
     lappend options -to $to
   }
-  set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$options]
+  # One path comes back for each clock's group, so the worst is picked from them.
+  set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$options]
   if {[llength $paths] == 0} {
     error "grade report: no timed path in group '$name'"
   }
   set path [lindex $paths 0]
+  foreach candidate $paths {
+    if {[get_property $candidate slack] < [get_property $path slack]} {
+      set path $candidate
+    }
+  }
   puts $report [format "%-30s %10.1f  %s" $name [get_property $path slack] \
     [get_full_name [get_property $path endpoint]]]
 }
