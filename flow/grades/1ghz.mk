@@ -19,3 +19,10 @@ export ROUTE_SETUP_MOVES = vt_swap
 export HOLD_CELLS = */HB1xp67_ASAP7_75t_L
 export SPEND_SLACK = 1
 endif
+
+# Cluster settings
+# The cluster keeps the 0.8 GHz grade's pin shapes, which its own pin placement
+# would move with the netlist, so that either grade drops into the same place.
+ifeq ($(LEVEL),viq_cluster)
+export PIN_LIST = flow/viq_cluster/pins.txt
+endif

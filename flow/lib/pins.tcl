@@ -45,3 +45,35 @@ proc place_pins_evenly {names edge layer from to} {
     set position [expr {$position + $step}]
   }
 }
+
+# Pins at the shapes of a list written by flow/viq_cluster/pin_list.py, one
+# for every signal port
+proc place_pins_from_list {file} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set input [open $file]
+  set placed [dict create]
+  foreach line [split [read $input] \n] {
+    if {[string trim $line] eq "" || [string match "#*" $line]} {
+      continue
+    }
+    lassign $line name layer x0 y0 x1 y1 status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [dict exists $placed $name]} {
+      error "$file: no port or a second line for $name"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    # The database calls a DEF pin's FIXED status FIRM.
+    $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+    dict set placed $name 1
+  }
+  close $input
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+      error "$file: no pin for [$bterm getName]"
+    }
+  }
+  puts "pins: [dict size $placed] placed from $file"
+}

@@ -24,6 +24,11 @@ export HOLD_CELLS =
 # 1 lets placement and setup repair give slack beyond their target back for area
 export SPEND_SLACK = 0
 
+# Floorplan
+# Pin shapes from a list written by flow/viq_cluster/pin_list.py; empty places
+# the pins by their edge constraints
+export PIN_LIST =
+
 # Routing
 # M8 and M9 carry power only.
 export MIN_ROUTING_LAYER = M2

@@ -79,22 +79,29 @@ tapcell -distance 25 \
   -halo_width_y 0.54
 
 # Pins
-# core_clk enters at the southwest corner, below the west tile of the south row.
-place_pin -pin_name core_clk -layer M4 -location [list 0 [expr {$south_y / 2}]] -force_to_die_boundary
+# A grade that must drop into the 0.8 GHz grade's place takes its pin shapes
+# from the list written from that layout.
+if {$::env(PIN_LIST) ne ""} {
+  source flow/lib/pins.tcl
+  place_pins_from_list $::env(PIN_LIST)
+} else {
+  # core_clk enters at the southwest corner, below the west tile of the south row.
+  place_pin -pin_name core_clk -layer M4 -location [list 0 [expr {$south_y / 2}]] -force_to_die_boundary
 
-set west_ports [get_ports {disp_* ld_* flush_* ring_* core_rst_n test_mode scan_*}]
-set_io_pin_constraint -pin_names $west_ports -region left:[expr {$spine_low - 2}]-[expr {$spine_high + 2}]
+  set west_ports [get_ports {disp_* ld_* flush_* ring_* core_rst_n test_mode scan_*}]
+  set_io_pin_constraint -pin_names $west_ports -region left:[expr {$spine_low - 2}]-[expr {$spine_high + 2}]
 
-for {set index 0} {$index < 8} {incr index} {
-  set x [expr {$column_x0 + ($index % 4) * $column_step}]
-  set edge [expr {$index < 4 ? "bottom" : "top"}]
-  set tile_ports [get_ports [list \
-    "iss_valid\[$index\]" "iss_credit\[$index\]" "wb_valid\[$index\]" \
-    "iss_payload\[[expr {143 * $index + 142}]:[expr {143 * $index}]\]" \
-    "wb_preg\[[expr {7 * $index + 6}]:[expr {7 * $index}]\]"]]
-  set_io_pin_constraint -pin_names $tile_ports -region $edge:$x-[expr {$x + $tile_width}]
+  for {set index 0} {$index < 8} {incr index} {
+    set x [expr {$column_x0 + ($index % 4) * $column_step}]
+    set edge [expr {$index < 4 ? "bottom" : "top"}]
+    set tile_ports [get_ports [list \
+      "iss_valid\[$index\]" "iss_credit\[$index\]" "wb_valid\[$index\]" \
+      "iss_payload\[[expr {143 * $index + 142}]:[expr {143 * $index}]\]" \
+      "wb_preg\[[expr {7 * $index + 6}]:[expr {7 * $index}]\]"]]
+    set_io_pin_constraint -pin_names $tile_ports -region $edge:$x-[expr {$x + $tile_width}]
+  }
+  place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2
 }
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2
 
 # Scan flops
 # Chains 0 to 31 pass through the tiles. The RTL ties the top's own scan
