@@ -165,7 +165,7 @@ define layout_stage
 $(1): $(database.$(1))
 
 $(BUILD_DIR)/$(1)/inputs.md5: FORCE $(database.$(previous.$(1))) $(level_depends.$(LEVEL)) $(SDC_FILES)
-	$$(call stamp,$$@,$(database.$(previous.$(1))) flow/$(LEVEL)/$(1).tcl $(helper_scripts) $(SDC_FILES) $(CONFIG) $(level_inputs.$(LEVEL)),$$(shell laypnr --version) $$(config_settings))
+	$$(call stamp,$$@,$(database.$(previous.$(1))) flow/$(LEVEL)/$(1).tcl $(helper_scripts) $(SDC_FILES) $(CONFIG) $(level_inputs.$(LEVEL)) $(PIN_LIST),$$(shell laypnr --version) $$(config_settings))
 
 $(database.$(1)): export STAGE = $(1)
 $(database.$(1)): export STAGE_IN = $(BUILD_DIR)/$(previous.$(1))
