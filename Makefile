@@ -218,6 +218,9 @@ virus-ir: signoff-viq_tile_$(ECO) signoff-viq_cluster_$(ECO)
 virus-ir-1ghz: signoff-viq_tile_1ghz signoff-viq_cluster_1ghz
 lef-compare: release-views release-views-1ghz
 grade-report: release-views release-views-1ghz
+# The views' model accuracy reads the joined parasitics that the checks of the same layouts write.
+release-views: checks-$(ECO)
+release-views-1ghz: checks-1ghz
 
 # A phony target takes no pattern rule, so each step is named.
 floorplan-final floorplan-$(ECO):

@@ -19,6 +19,28 @@ viq_cluster,setup_slack_ns,0.055059
 viq_cluster,synth_cells,19400
 viq_cluster,timed_endpoints,28462
 viq_cluster,wire_length_um,626912
+viq_cluster_1ghz,bench_cross_tile_wakeup_cycles,3
+viq_cluster_1ghz,bench_dispatch_to_issue_cycles,5
+viq_cluster_1ghz,bench_group_drain_cycles,8
+viq_cluster_1ghz,bench_scan_quiet_core_cycles,800
+viq_cluster_1ghz,bench_scan_quiet_ring_cycles,80
+viq_cluster_1ghz,bench_sustained_segments_per_cycle,8
+viq_cluster_1ghz,bench_virus_end_ns,10674
+viq_cluster_1ghz,bench_virus_start_ns,674
+viq_cluster_1ghz,bench_wakeup_select_cycles,1
+viq_cluster_1ghz,cell_area_um2,4100.83
+viq_cluster_1ghz,core_area_um2,88687
+viq_cluster_1ghz,die_area_um2,89604
+viq_cluster_1ghz,excepted_endpoints,1210
+viq_cluster_1ghz,exceptions,16
+viq_cluster_1ghz,hold_slack_ns,0.004917
+viq_cluster_1ghz,max_delays_ns,6
+viq_cluster_1ghz,period_ns,1
+viq_cluster_1ghz,power_mw,43.8141
+viq_cluster_1ghz,setup_slack_ns,0.019017
+viq_cluster_1ghz,synth_cells,19541
+viq_cluster_1ghz,timed_endpoints,28462
+viq_cluster_1ghz,wire_length_um,639289
 viq_cluster_scan_quiet,bench_cross_tile_wakeup_cycles,3
 viq_cluster_scan_quiet,bench_dispatch_to_issue_cycles,5
 viq_cluster_scan_quiet,bench_group_drain_cycles,8
@@ -60,6 +82,27 @@ viq_tile,setup_slack_ns,0.110584
 viq_tile,synth_cells,22087
 viq_tile,timed_endpoints,13444
 viq_tile,wire_length_um,201930
+viq_tile_1ghz,bench_cross_tile_wakeup_cycles,3
+viq_tile_1ghz,bench_dispatch_to_issue_cycles,5
+viq_tile_1ghz,bench_group_drain_cycles,8
+viq_tile_1ghz,bench_scan_quiet_core_cycles,800
+viq_tile_1ghz,bench_scan_quiet_ring_cycles,80
+viq_tile_1ghz,bench_sustained_segments_per_cycle,8
+viq_tile_1ghz,bench_virus_end_ns,10674
+viq_tile_1ghz,bench_virus_start_ns,674
+viq_tile_1ghz,bench_wakeup_select_cycles,1
+viq_tile_1ghz,cell_area_um2,3658.6
+viq_tile_1ghz,core_area_um2,7078.18
+viq_tile_1ghz,die_area_um2,7261.07
+viq_tile_1ghz,excepted_endpoints,0
+viq_tile_1ghz,exceptions,2
+viq_tile_1ghz,hold_slack_ns,0.006029
+viq_tile_1ghz,period_ns,1
+viq_tile_1ghz,power_mw,4.56532
+viq_tile_1ghz,setup_slack_ns,0.024302
+viq_tile_1ghz,synth_cells,22280
+viq_tile_1ghz,timed_endpoints,13443
+viq_tile_1ghz,wire_length_um,214433
 viq_tile_scan_quiet,bench_cross_tile_wakeup_cycles,3
 viq_tile_scan_quiet,bench_dispatch_to_issue_cycles,5
 viq_tile_scan_quiet,bench_group_drain_cycles,8
