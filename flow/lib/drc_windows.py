@@ -7,7 +7,8 @@ With --blocks, windows whose centre lies in a placed viq_tile of the DEF are
 counted apart, since the tile's own runs check that layout. With --eco, the
 windows of tests/eco_windows.py's list are followed draw by draw. A run given
 with --drawn may still be running: only its window GDS files are read, and its
-windows are shown as drawn, never as checked.
+windows are shown as drawn, never as checked, and those that none of the runs
+checked are listed.
 """
 
 import argparse
@@ -137,11 +138,13 @@ def main():
     for run in args.drawn:
         run = Path(run)
         windows, grid, die = run_windows(run, grid)
-        line = f"{run}: {len(windows)} windows drawn, not checked"
+        line = f"{run}: {len(windows)} windows drawn, not checked, {len(windows - union)} that no run checked"
         if eco:
             line += f"; ECO windows drawn: {names(windows & set(eco))}, not yet checked among them: " \
                     f"{names(windows & set(eco) - union)}"
         print(line)
+        print(f"  drawn: {names(windows)}")
+        print(f"  not yet checked: {names(windows - union)}")
 
     if boxes and args.runs:
         pitch = (die.width() / grid[0], die.height() / grid[1])
