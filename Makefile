@@ -286,11 +286,13 @@ signoff-1ghz: layout-cluster-1ghz
 	+$(MAKE) -j3 signoff-steps-1ghz
 	$(call signoff_verdict,$(signoff_steps_1ghz))
 
-# Layout picture of the released cluster for the README, and of the places that the ECO rewired
+# Layout pictures of the released clusters of both grades, and of the places that the ECO rewired
 # on M2 to M4 in the tile and at the top
 .PHONY: picture
-picture: eco-cluster
+picture: eco-cluster layout-cluster-1ghz
 	klayout -zz -rd gds=$(BUILD)/viq_cluster/$(ECO)/viq_cluster.gds -rd png=doc/images/viq_cluster.png \
+	  -rd width=640 -r flow/lib/picture.py
+	klayout -zz -rd gds=$(BUILD)/viq_cluster_1ghz/final/viq_cluster.gds -rd png=doc/images/viq_cluster_1ghz.png \
 	  -rd width=640 -r flow/lib/picture.py
 	klayout -zz -rd gds=$(BUILD)/viq_tile/$(ECO)/viq_tile.gds -rd png=doc/images/eco_tile_valid.png \
 	  -rd width=480 -rd window=0,8,16,26 -rd layers=M2,M3,M4 -rd "marks=3.6,16.4,5.2,17.1;4.9,13.1,5.5,13.5" -r flow/lib/picture.py

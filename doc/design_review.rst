@@ -149,3 +149,80 @@ check that covers the row.
        when it arrives.
      - ``+test=status`` (twenty reads of ``ISSUED_SEGMENTS`` under traffic,
        each larger than the last)
+
+Speed grade at 1.0 GHz
+----------------------
+
+A later round read the plan for the 1.0 GHz grade against the requirements
+and the locked limits of both grades. Its findings are numbered 10 to 14 in
+that round, as below, apart from rows 10 to 12 above. The last column names
+the run that covers each row and what it gave in the release run of release
+1.3 (``runs/release.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 29 28
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by, and result
+   * - 10
+     - The bench's goal held the ring cycles of the two scan shifts to 100.
+       At 1.0 ns the two 400-cycle shifts last 800 ns, which is 80 ring
+       cycles, so the goal could never pass.
+     - high
+     - The locked limits of ``viq_cluster_1ghz`` hold the figure to 80. The
+       bench and its patch are unchanged.
+     - Sign-off ``bench`` and ``goals`` of ``viq_cluster_1ghz``:
+       ``bench_scan_quiet_ring_cycles`` 80, ``bench_scan_quiet_core_cycles``
+       800, both goals met.
+   * - 11
+     - The tile routes at 52.4% in an outline that the faster grade keeps,
+       which leaves about 8 um2 of cell area. Upsizing and the hold buffers
+       of SLVT short paths would take it past 52%.
+     - high
+     - Closure by threshold swaps on global routes, the kit's smallest delay
+       cell for hold, synthesis aimed at 1.1 ns, and repairs that give back
+       slack beyond their target (``runs/speed_grade.rst``, *Tile area*). No
+       RTL change was needed.
+     - Floorplan check on the routed 1.0 GHz tile: 52.14%, within 52%
+       +- 0.5. Cell area by kind against the 0.8 GHz tile in
+       ``runs/speed_grade.rst``.
+   * - 12
+     - The top held 29,711 instances against 30,000. Its worst path must gain
+       about 195 ps, every input path loses a fifth of its time, and the
+       0.8 GHz repair already added 5,200 repeaters and 1,800 hold buffers.
+     - high
+     - Threshold swap and sizing ahead of buffers. The worst path at 0.8 GHz,
+       the ring node's 32-bit count of issued segments, came out of
+       synthesis at 1.0 ns with over 200 ps to spare.
+     - ``tests/instance_kinds.tcl`` on the routed 1.0 GHz top:
+       29,245 against 29,711 at 0.8 GHz, by kind in
+       ``runs/speed_grade.rst``.
+   * - 13
+     - Budgets as shares of the period give ``disp_*`` 400 ps instead of
+       500, and ``iss_credit`` into a tile, which had about 454 ps inside the
+       cluster at 0.8 GHz, keeps only about +8 ps.
+     - medium
+     - The shares are kept. The tile's budget for ``iss_credit`` follows from
+       the top's path (500 ps outside, the port buffer, 50 ps of margin:
+       625 ps). The scan ports, which the top carries along the spine, get
+       800 ps.
+     - Slack of every port group at SS from the placed trial on
+       (``runs/speed_grade.rst``). Sign-off of ``viq_cluster_1ghz``: worst
+       setup +19.0 ps at SS, at ``iss_credit[5]`` into tile 5. The
+       configuration is open on one item, slew in the scan enable tree
+       (README).
+   * - 14
+     - The loop holds about 6,000 instances, up to a quarter of a tile, so
+       SLVT on all of it would use the whole limit.
+     - high
+     - The trial counts the loop's SLVT. The tile plans for at most 20%, and
+       the loop's structure would change in the RTL beyond that.
+     - CI's ``ci-tile-1ghz``: the placed 1.0 GHz tile at 5.65% SLVT
+       against 20%. ``tests/vt_share.py`` after routing: tile 11.46%,
+       both levels 10.43%, against 25%. The loop's 5,900 cells hold
+       859 (15.1%) SLVT.
+

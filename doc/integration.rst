@@ -64,12 +64,14 @@ Clocks
      - period
      - notes
    * - ``core_clk``
-     - 1.25 ns, 10 ns in scan shift
+     - 1.25 ns (0.8 GHz grade) or 1.0 ns (1.0 GHz grade), 10 ns in scan
+       shift
      - Insertion from the pin to the registers, at the smallest input slew of
        the Liberty model, is 548 ps late and 470 ps early at SS, 411 ps at TT
-       and 337 ps at FF for a rising edge (estimates from the model). The
-       limit is 595 ps, and flat timing of the full netlists reads 586.6 ps
-       at SS.
+       and 337 ps at FF for a rising edge (estimates from the 0.8 GHz model).
+       The limit is 595 ps, and flat timing of the full netlists reads
+       576.1 ps at SS in the 0.8 GHz grade and 553.8 ps in the 1.0 GHz
+       grade.
    * - ``ring_clk``
      - 10 ns
      - Asynchronous to ``core_clk``, in any phase.
@@ -81,28 +83,35 @@ cluster's insertion, so that both sides of every port path clock together.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 45 35
+   :widths: 18 40 21 21
 
    * - interface
      - ports
-     - part of the cycle left to the chip
+     - left to the chip, 0.8 GHz
+     - left to the chip, 1.0 GHz
    * - dispatch
      - ``disp_valid``, ``disp_uop`` in, ``disp_ready`` out
      - 500 ps each way
+     - 400 ps each way
    * - load tags
      - ``ld_valid``, ``ld_preg``
      - 625 ps
+     - 500 ps
    * - flush
      - ``flush_valid``, ``flush_rob``
      - 560 ps
+     - 448 ps
    * - writeback tags
      - ``wb_valid``, ``wb_preg``
      - 625 ps
+     - 500 ps
    * - issue links
      - ``iss_valid``, ``iss_payload`` out, ``iss_credit`` in
      - 625 ps each way
+     - 500 ps each way
    * - register ring
      - ``ring_in_*`` in, ``ring_out_*`` out
+     - 4 ns of the ring period
      - 4 ns of the ring period
 
 Minimum delays are 0 at every port, and the chip may change an input right
@@ -307,7 +316,12 @@ Hand-off views
 --------------
 
 ``make handoff`` brings both levels' layouts up to date and writes every view
-into ``build/handoff/viq_cluster/`` and ``build/handoff/viq_tile/``. The tile's
+into ``build/handoff/viq_cluster/`` and ``build/handoff/viq_tile/``. These are
+the 0.8 GHz grade's. The release run writes the 1.0 GHz grade's views from its
+final layouts into ``build/handoff_1ghz/`` in the same form (``make
+release-views-build GRADE=1ghz RELEASE_LAYOUT=final``), and checks that the
+abstracts of the two grades agree in size and in every pin's shapes
+(``tests/lef_compare.py``), so that either drops into the same place. The tile's
 views are needed with the cluster's wherever the tiles are seen from inside,
 in flat timing or in a full netlist. ``make handoff-cluster`` and
 ``make handoff-tile`` build one level, and ``handoff-sdc``, ``handoff-lib``,
@@ -402,29 +416,38 @@ tile's boundary inside the cluster, by port group, in both modes and at each
 corner (*Accuracy of the tile's timing model*, ``runs/model_accuracy.rst``).
 Flat timing there reads the joined boundary nets described under
 *Parasitics* below (``runs/flat_timing_stitch.rst``). The worst remaining
-optimism, model slack minus flat slack, on the layouts of release 1.2 is
-below.
+optimism, model slack minus flat slack, on the released layouts of each
+grade in the release run of release 1.3 is below.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - setup
-     - hold
+     - setup, 0.8 GHz
+     - hold, 0.8 GHz
+     - setup, 1.0 GHz
+     - hold, 1.0 GHz
    * - SS
      - 0.9 ps (``tag_*``)
      - 1.1 ps (``free_count``)
+     - 0.8 ps (``scan_en``)
+     - 1.4 ps (``scan_out``)
    * - TT
      - 1.1 ps (``tag_*``)
      - 1.3 ps (``free_count``)
+     - 1.2 ps (``scan_en``)
+     - 0.9 ps (``iss_*``)
    * - FF
      - 1.4 ps (``scan_en``)
      - 2.0 ps (``scan_out``)
+     - 1.5 ps (``scan_en``)
+     - 1.2 ps (``iss_*``)
 
 It comes from the tile's side of each boundary net, which the model holds as a
 pin capacitance. An integrator must keep 2 ps of setup and 2 ps of hold, the
 worst difference rounded up, beyond what a model gives on every path
-that starts or ends at a tile's port, at every corner. Note that the hold
+that starts or ends at a tile's port, at every corner, with the models of
+either grade. Note that the hold
 figure at FF (1.97 ps) leaves only 0.03 ps of that. Until the boundary nets
 were joined, flat timing left out the top's part of every net that a tile
 drives and read hold at ``free_count`` up to 7.5 ps worse, and these notes
@@ -495,8 +518,15 @@ behind the gates go untimed. The project's flat timing holds the scan flops'
 Sign-off status
 ---------------
 
-Both levels pass the sign-off command in the release run, and the project's
-own checks pass (README, ``runs/release.rst``). The pending list is empty.
+Both levels of the 0.8 GHz grade and the 1.0 GHz tile pass the sign-off
+command in the release run, and the project's own checks pass on them (README,
+``runs/release.rst``). The 1.0 GHz top is not signed off: it fails the slew
+limit at 10 to 11 inputs of its scan enable tree, by up to 74 ps, which is the
+one row of the pending list (``tb/pending``); it passes every other check.
+An integrator of the 1.0 GHz grade should hold that tree's nets to the slew
+limit before taping out. Every window of the 1.0 GHz tile has been through
+the DRC deck in at least one draw (``runs/drc_sampling.rst``). The rest of
+this section describes the 0.8 GHz grade's layouts.
 
 Note that sign-off's DRC check runs the kit's deck on a sample of 10 um
 windows, not on the whole die: the release run checked 36 of the tile's 81

@@ -443,6 +443,44 @@ the frozen RTL of release 1.1, and that RTL with ``eco/scan_quiet/rtl.patch``
 applied is what release 1.2 implements (specification, *Metal-only change of
 release 1.2*).
 
+Speed grades
+------------
+
+The cluster comes in two speed grades, 0.8 GHz and 1.0 GHz. Both implement
+the function of release 1.2 described above, with the same ports, the same
+behaviour in every cycle, the same reset lengths and latencies in cycles, the
+same scan chains and shift rate, and the same outline and pins. An integrator
+sees only the port timing differ. Every core-clock port keeps its share of the
+period, so its budget outside the cluster scales with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - share of the period
+     - 0.8 GHz (1.25 ns)
+     - 1.0 GHz (1.0 ns)
+   * - ``disp_*`` in and out, ``scan_*``, ``test_mode``
+     - 40%
+     - 500 ps
+     - 400 ps
+   * - ``iss_*`` in and out, ``wb_*``, ``ld_*`` in
+     - 50%
+     - 625 ps
+     - 500 ps
+   * - ``flush_*`` in
+     - 44.8%
+     - 560 ps
+     - 448 ps
+   * - ``ring_*``
+     - 40% of the ring period
+     - 4 ns
+     - 4 ns
+
+Minimum delays are 0 at every port in both grades, and shift mode runs at
+10 ns in both. The timing models and constraints of each grade are written
+from its own layouts (``doc/integration.rst``).
+
 Tile ports
 ----------
 

@@ -1888,6 +1888,159 @@ so the test assumes nothing about what they hold afterwards. Sign-off allows
 a bench twelve runs, so this test runs after ``+test=ring_reset`` in one of
 them (``+test=ring_reset+scan_quiet``).
 
+Speed grade at 1.0 GHz
+----------------------
+
+The 1.0 GHz grade is the same block with ``core_clk`` at 1.0 ns, built beside
+the 0.8 GHz grade on the same outline, pins, power grid, tile places, spine
+and channels, and with the clock tree's root at the southwest corner, so that
+either grade drops into the same place on a chip. Its function is that of
+release 1.2. Its sources are the frozen RTL of ``rtl/`` with
+``eco/scan_quiet/rtl.patch`` applied, the same patched copy that the 0.8 GHz
+grade's ECO synthesizes for its equivalence checks, and its bench is the
+locked bench with ``eco/scan_quiet/tb.patch``. The grade changes no RTL. Where
+the 0.8 GHz grade reaches release 1.2 by a metal-only ECO on the layouts of
+release 1.1, the 1.0 GHz grade synthesizes the patched RTL and lays it out
+anew, so it has no frozen layout to compare with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - target
+     - 0.8 GHz
+     - 1.0 GHz
+   * - ``core_clk``, mode ``func``
+     - 1.25 ns
+     - 1.0 ns
+   * - ``core_clk`` and ``ring_clk``, mode ``shift``; ``ring_clk`` in ``func``
+     - 10 ns
+     - 10 ns
+   * - uncertainty
+     - 38 ps setup, 8 ps hold
+     - 38 ps setup, 8 ps hold
+   * - ``disp_*`` in and out, scan and test ports (40%)
+     - 500 ps
+     - 400 ps
+   * - ``iss_*`` in and out, ``wb_*``, ``ld_*`` in (50%)
+     - 625 ps
+     - 500 ps
+   * - ``flush_*`` in (44.8%)
+     - 560 ps
+     - 448 ps
+   * - ring ports (40% of the ring period)
+     - 4 ns
+     - 4 ns
+   * - insertion, skew
+     - 595 ps, 100 ps
+     - 595 ps, 100 ps
+
+The whole core moves to the faster clock, so the split of each cycle between
+the cluster and its neighbours stays as it was. The bounds on the resets and
+the clock crossings stay one core period, 1.0 ns. Everything else in the
+locked limits is the same for both grades, including the bench's goals in
+cycles, except the ring cycles that the two 400-cycle scan shifts span, which
+are 80 at 1.0 ns.
+
+The tile's own budgets follow from the top's paths in the same way as in *Port
+budgets*, with the top's part taken at the new period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 16 17
+
+   * - tile ports
+     - at the top
+     - 0.8 GHz
+     - 1.0 GHz
+   * - ``wr*``, ``tag_*``, ``flush_*``, ``cfg_credits``, ``core_rst_n`` in;
+       ``free_count`` out
+     - spine registers, the same wires at both periods
+     - 300 ps
+     - 300 ps
+   * - ``iss_credit`` in
+     - 50% outside, then the port buffer, and 50 ps of margin
+     - 750 ps
+     - 625 ps
+   * - ``iss_valid``, ``iss_payload`` out
+     - the port buffer, then 50% outside, and 50 ps of margin
+     - 725 ps
+     - 600 ps
+   * - ``scan_in``, ``scan_out``
+     - 40% outside, up to 380 ps of spine wire to the west edge, 20 ps of
+       margin
+     - 300 ps
+     - 800 ps
+
+At 0.8 GHz the scan ports kept the spine's 300 ps, since the time left inside
+the cluster covered the spine wire. At 1.0 ns it does not: a chain that ended
+on a flop of the tile's tag bus gave the tile 428 ps from its clock pin to
+``scan_out`` and the top missed by 108 ps (``runs/speed_grade.rst``).
+
+Loop timing at 1.0 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+The estimate of *Loop timing and SLVT* gives 1,122 ps in LVT and 940 ps in
+SLVT with derate, uncertainty and the tile's skew. Against 1.0 ns that is
+-122 ps in LVT and +60 ps in SLVT, so the loop closes only with SLVT on its
+worst paths. The loop holds 616 flops and, on the routed 1.0 GHz tile,
+5,697 cells between them, of which 859 (15.1%) are SLVT
+(``tests/grade_report.tcl`` in the release run). Its worst path, into
+``seg_ready_q``, has +42.8 ps of setup at SS there. Sign-off's worst setup
+slack of the tile is +24.3 ps, on the scan path from ``scan_in[0]`` into
+``flush_valid_q`` in mode ``func``. The trial at placement put 10.7% of the
+loop's cells in SLVT, so the loop needed no RTL change to stay within the
+tile's plan of 20% SLVT. Threshold swaps in the setup repair on global routes
+raised the loop's share to 15.1% after routing.
+
+SLVT, area and power at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (release run)
+     - 0.8 GHz
+     - 1.0 GHz
+   * - SLVT, tile (plan 20%, limit 25%)
+     - 0.94%
+     - 11.46%
+   * - SLVT, top; both levels (limit 25%)
+     - 1.34%; 0.99%
+     - 2.78%; 10.43%
+   * - tile utilization (52% +- 0.5)
+     - 52.40%
+     - 52.14%
+   * - top instances, with 8 tiles (ceiling 30,000)
+     - 29,711
+     - 29,245
+   * - tile virus power at TT
+     - 3.596 mW
+     - 4.565 mW
+   * - cluster virus power at TT
+     - 34.63 mW
+     - 43.81 mW
+   * - drop, tile, VDD and VSS
+     - 0.107%, 0.114%
+     - 0.128%, 0.135%
+   * - drop, top, VDD and VSS
+     - 0.346%, 0.351%
+     - 0.438%, 0.444%
+   * - both levels at 1.25 times virus power, VDD and VSS (limit 3%)
+     - 0.566%, 0.582%
+     - 0.707%, 0.724%
+
+The 1.0 GHz tile keeps its area to 52% by threshold swaps rather than
+upsizing on global routes, the kit's smallest delay cell for hold, synthesis
+aimed at 1.1 ns and repairs that give back slack beyond their target. Virus
+power rises with the clock and with SLVT leakage, and the drops rise with it.
+
+The 1.0 GHz top meets timing at every corner in both modes, with +19.0 ps of
+setup at SS and +4.9 ps of hold at FF at sign-off, but not yet the slew limit
+of 0.32 ns. Up to eleven inputs of its scan enable tree's level-1 buffers
+reach 0.394 ns at SS (``runs/speed_grade.rst``, *Scan enable slew*).
+
 Sizing with ENTRIES
 -------------------
 

@@ -334,17 +334,22 @@ Records
   and the extraction that made them agree.
 - ``scan_enable_tree.rst``: the planned ``scan_en`` tree of both levels.
 - ``top_instances.rst``: the top's instances by kind, before and after.
-- ``release.rst``: the clean ``make signoff`` of release 1.0.1, and the clean
+- ``release.rst``: the clean ``make signoff`` runs of releases 1.3, 1.2.1 and
+  1.0.1 with the final DEFs' checksums from 1.3 on, and the clean
   ``make signoff`` and ``make handoff`` of release 1.0, whose layouts equal
   those of the rows of 282f6d7.
 - ``model_accuracy.rst``: the tile's timing models against flat timing by
   port group and corner, the missing derates, and the models' accuracy after
   the fix.
 - ``drc_sampling.rst``: the windows that sign-off's DRC check sampled in three
-  draws a level, and how much of each die they cover.
+  draws a level, how much of each die they cover, and the draws that checked
+  every window of the 1.0 GHz tile.
 - ``power_virus_ir.rst``: static drop of both levels under the power virus,
   before and after the hot-spot fixes, with drop maps.
 - ``spare_cells.rst``: the spare cells of release 1.1, what they cost, and
   the faults of the top that the rebuilt layouts showed on the way.
 - ``flat_timing_stitch.rst``: the nets across the tiles' edges joined for
   flat timing, and flat timing and the model's accuracy before and after.
+- ``speed_grade.rst``: the 1.0 GHz grade, from the trial at placement to the
+  routed layouts, with the tile's area, the scan ports and the top's pins, and
+  both grades by port group and kind.

@@ -465,3 +465,151 @@ all twelve of the cluster's. In all, 53 of the tile's 81 windows have been
 checked on these layouts. On the cluster, seeds 4 and 8 together checked 264
 of the 936 windows; the union with the default draw and seeds 2 and 3 was
 not counted, since seed 3's window files are gone.
+
+The 1.0 GHz tile
+----------------
+
+The 1.0 GHz grade's tile has the 0.8 GHz tile's outline, so the check cuts
+it into the same 9 by 9 windows. Further draws were run on its routed layout
+until each of the 81 windows had been checked by a draw that ran to its end.
+They ran on a copy of the development build of commit ef3a229, whose DEF
+(md5 ``5e80e951bbc6f8892c197d0e2f377ae9``) the release run of release 1.3
+rebuilt byte for byte, and whose GDS equals the release run's apart from the
+time stamps (KLayout's layout comparison). Each draw ran the drc check alone
+on two cores, in a folder of its own::
+
+  taskset -c 0-1 signoff run signoff/viq_tile_1ghz.toml --only drc -j 2 --seed 2 \
+    --out build/signoff/viq_tile_1ghz.drc.2
+
+The windows were read back in the order of the table, with the release run's
+default draw first::
+
+  python3 flow/lib/drc_windows.py REL/build/signoff/viq_tile_1ghz \
+    build/signoff/viq_tile_1ghz.drc.2 ... build/signoff/viq_tile_1ghz.drc.108
+
+The draw depends on the layout as well as the seed, and it favours windows
+that hold more signal wires, so the sparse windows along the south and east
+edges rarely come up. Seeds 2, 5, 9, 14, 26, 41, 48 and 77 had covered the
+81 windows of an earlier development build of the tile (DEF md5
+``d274ef9f53972a7ba37628798af77f9a``, before the tile's area was closed). On
+the released layout they left eight windows. To find seeds for those, draws
+with 122 other seeds between 3 and 152 were started, each in a folder of its own
+(``build/signoff/viq_tile_1ghz.drc.N.drawn``, with ``-j 1``), their windows
+read back with ``drc_windows.py --drawn`` once the window files were written,
+and then stopped by process id. A stopped draw counts as not checked. Seeds
+3, 7, 21, 38, 57, 105 and 108 were then run in full, and each drew the windows
+of its stopped start. Windows 8,1 and 8,2 came up in one start each of the
+122 (seeds 105 and 108).
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows checked
+     - markers judged
+     - stock markers, not judged
+     - checked in all so far
+     - minutes on 2 cores
+   * - default (release run)
+     - 36 of 81
+     - 0
+     - 28,899 in 11 rules
+     - 36 (44%)
+     - in the release run
+   * - seed 2
+     - 36 of 81
+     - 0
+     - 29,598
+     - 55 (68%)
+     - 15
+   * - seed 5
+     - 36 of 81
+     - 0
+     - 29,231
+     - 60 (74%)
+     - 15
+   * - seed 9
+     - 36 of 81
+     - 0
+     - 29,107
+     - 66 (81%)
+     - 14
+   * - seed 14
+     - 36 of 81
+     - 0
+     - 28,625
+     - 69 (85%)
+     - 18
+   * - seed 26
+     - 36 of 81
+     - 0
+     - 28,819
+     - 71 (88%)
+     - 17
+   * - seed 41
+     - 36 of 81
+     - 0
+     - 29,579
+     - 71 (88%)
+     - 17
+   * - seed 48
+     - 36 of 81
+     - 0
+     - 28,620
+     - 74 (91%)
+     - 20
+   * - seed 77
+     - 36 of 81
+     - 0
+     - 29,559
+     - 75 (93%)
+     - 22
+   * - seed 3
+     - 36 of 81
+     - 0
+     - 29,883
+     - 76 (94%)
+     - 18
+   * - seed 7
+     - 36 of 81
+     - 0
+     - 28,529
+     - 76 (94%)
+     - 28
+   * - seed 21
+     - 36 of 81
+     - 0
+     - 28,640
+     - 77 (95%)
+     - 15
+   * - seed 38
+     - 36 of 81
+     - 0
+     - 27,469
+     - 78 (96%)
+     - 15
+   * - seed 57
+     - 36 of 81
+     - 0
+     - 29,527
+     - 79 (98%)
+     - 12
+   * - seed 105
+     - 36 of 81
+     - 0
+     - 28,980
+     - 80 (99%)
+     - 11
+   * - seed 108
+     - 36 of 81
+     - 0
+     - 29,031
+     - 81 (100%)
+     - 11
+
+All 81 windows of the 1.0 GHz tile have been checked, each by at least one of
+the release run's default draw and seeds 2, 3, 5, 7, 9, 14, 21, 26, 38, 41,
+48, 57, 77, 105 and 108, and every draw passed with 0 markers judged. The
+stock markers lie in the 11 rules that stock blocks break too, which the
+check does not judge in any window. The 1.0 GHz cluster was checked only by
+the release run's default draw, 188 of its 936 windows.

@@ -285,6 +285,74 @@ The tile draws 3.60 mW and the top 34.63 mW with its eight tiles, against
 0.346% against 0.425% there; the cluster has been laid out again twice since
 (releases 1.0.1 and 1.1), and where its drop moved was not examined.
 
+Speed grade at 1.0 GHz
+----------------------
+
+The 1.0 GHz grade keeps the 0.8 GHz grade's grids: the tile's compare-array
+straps and clock buffer padding, and the top's channel straps and bump feed
+points (``runs/speed_grade.rst``). Virus power rises with the clock and with
+the leakage of the tile's SLVT cells. In the release run of release 1.3
+(``runs/release.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - virus power, 0.8 GHz
+     - 1.0 GHz
+     - drop VDD, VSS at 0.8 GHz
+     - 1.0 GHz
+   * - tile
+     - 3.60 mW
+     - 4.57 mW
+     - 0.107%, 0.114%
+     - 0.128%, 0.135%
+   * - top, with its eight tiles
+     - 34.63 mW
+     - 43.81 mW
+     - 0.346%, 0.351%
+     - 0.438%, 0.444%
+
+The combined drop of the release run's ``virus-ir-1ghz`` step::
+
+  # static drop in % of the supply: viq_tile_1ghz and viq_cluster_1ghz at virus power, and both at 1.25 times it
+  rail       tile      top      sum    x1.25    limit
+  VDD       0.128    0.438    0.566    0.707     3.00
+  VSS       0.135    0.444    0.579    0.724     3.00
+
+The specification's estimate was about 0.73% of 3% at 1.25 times the
+1.0 GHz virus power.
+
+To see the tile's fix at the new power, the 1.0 GHz tile was also built
+without its compare-array straps, in a tree of its own from the files of
+commit ef3a229, and its drop solved by sign-off's power and ir checks (with
+lvs, whose GDS read gives the tile's power)::
+
+  make -f tools/flow.mk LEVEL=viq_tile GRADE=1ghz PDN_COMPARE_STRAPS=0 final gds CPUS=12-14
+  signoff run signoff/viq_tile_1ghz.toml --only power,ir,lvs -j 3 --out build/signoff/viq_tile_1ghz.ir_before
+
+.. list-table::
+   :header-rows: 1
+
+   * - 1.0 GHz tile
+     - virus power
+     - drop VDD
+     - drop VSS
+     - worst cell
+   * - plain 5.4 um grid
+     - 4.42 mW
+     - 0.241% (1.69 mV)
+     - 0.229% (1.61 mV)
+     - ``clkbuf_leaf_19_core_clk`` at (20.6, 70.5)
+   * - released grid, compare-array straps
+     - 4.57 mW
+     - 0.128% (0.90 mV)
+     - 0.135% (0.95 mV)
+     - ``clkbuf_leaf_20_core_clk`` at (20.7, 69.9)
+
+As at 0.8 GHz the straps about halve the tile's drop, and its worst cells are
+clock buffers. The top was not run without its channel straps at 1.0 GHz.
+
 Not analysed
 ------------
 

@@ -1,6 +1,145 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+The figures of release 1.3 come from one ``make signoff CPUS=4-11`` from a
+clean clone of commit 17f0a8d, with ``build/`` an empty folder. It ended with
+exit status
+2 (make) after 175 minutes on 15 cores, beside CI on 7 of them and further drc
+draws on four::
+
+  SIGNOFF PASS viq_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS viq_tile_scan_quiet: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS viq_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS viq_cluster_scan_quiet: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  SIGNOFF PASS viq_tile_1ghz: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL viq_cluster_1ghz (not signed off): 28 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+  signoff: failed: signoff-viq_cluster_1ghz checks-1ghz
+
+The run builds the 0.8 GHz grade as release 1.2.1 does, the frozen design
+and its ECO, and then the 1.0 GHz grade's two levels from the patched sources
+(``runs/speed_grade.rst``). Its steps run three at a time, and each step's
+log is in ``build/signoff/steps/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup at SS
+     - hold at FF
+     - virus power
+     - IR drop VDD, VSS
+   * - ``viq_tile``
+     - +110.6 ps
+     - +5.65 ps
+     - 3.596 mW
+     - 0.107%, 0.114%
+   * - ``viq_tile_scan_quiet``
+     - +110.6 ps
+     - +5.65 ps
+     - 3.596 mW
+     - 0.107%, 0.114%
+   * - ``viq_cluster``
+     - +55.1 ps
+     - +5.17 ps
+     - 34.62 mW
+     - 0.345%, 0.351%
+   * - ``viq_cluster_scan_quiet``
+     - +55.3 ps
+     - +5.22 ps
+     - 34.63 mW
+     - 0.346%, 0.351%
+   * - ``viq_tile_1ghz``
+     - +24.3 ps
+     - +6.03 ps
+     - 4.565 mW
+     - 0.128%, 0.135%
+   * - ``viq_cluster_1ghz``
+     - +19.0 ps
+     - +4.92 ps
+     - 43.81 mW
+     - 0.438%, 0.444%
+
+The 0.8 GHz grade's ECO goals held as in release 1.2.1. Every run matched the
+figures that ``runs/signoff.csv`` holds for its configuration (the record
+check); the 1.0 GHz rows come from record runs of the working tree's build of
+ef3a229 (commit 17f0a8d), whose layouts are those of the release run.
+
+Checksums of the final DEFs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 0.8 GHz grade's four DEFs of this run equal those of release 1.2.1's
+release run, byte for byte. A later release can compare its own with these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - DEF
+     - md5
+     - sha256
+   * - ``build/viq_tile/final/viq_tile.def`` (0.8 GHz tile, frozen design)
+     - ``34d90fa6c30579ae044dd4d2d789c81d``
+     - ``c0a432b0dd1f13663a3d2ce0788b927f70a127627eecc4994351c328e50bfa48``
+   * - ``build/viq_cluster/final/viq_cluster.def`` (0.8 GHz cluster, frozen design)
+     - ``8fb0be2d2b8696e593ca95266221787f``
+     - ``3b996c8c9c97dce0d1fd024deb7e61104fc1fe2ed1450bb373dc14102e1ee62d``
+   * - ``build/viq_tile/scan_quiet/viq_tile.def`` (0.8 GHz tile, ECO (released))
+     - ``28c129e2e2ae884b134afeac58459cc6``
+     - ``d53873ca8362fe9632169a90306f7d919dd14bbd9cff4e385a9dc2e4c54bf5e9``
+   * - ``build/viq_cluster/scan_quiet/viq_cluster.def`` (0.8 GHz cluster, ECO (released))
+     - ``6724e9e11bd86a14a718affc7d864a06``
+     - ``92f6b9288607e9e8ccdd835d99724ffc96e96fabbaa880a46b75ccb94ce6aa9b``
+   * - ``build/viq_tile_1ghz/final/viq_tile.def`` (1.0 GHz tile)
+     - ``5e80e951bbc6f8892c197d0e2f377ae9``
+     - ``7fa842c18cf6ae17e692c88f683897934a7ee470d50a7dc390b8e0e011ba29d8``
+   * - ``build/viq_cluster_1ghz/final/viq_cluster.def`` (1.0 GHz cluster)
+     - ``b5551bff7940cbfb87e91f4e60789e71``
+     - ``a300e20fb8da37c003b399e494d43ce5318dddaf90ad9f83036c92d791343126``
+
+The project's own steps all passed:
+
+- both floorplan checks and the bump feed points on every set of layouts; the
+  1.0 GHz tile at 52.14% against 52% +- 0.5, and both grades' channels;
+- scan shift through 4 and 37 chains, reset from X, the SLVT share and the
+  instances on every set; the 1.0 GHz tile at 11.46% SLVT, its top at 2.78%
+  and both levels at 10.43%, and the 1.0 GHz top at 29,245 instances;
+- flat timing in both modes at SS and FF with the boundary nets joined: on the
+  0.8 GHz ECO's layouts insertion 576.1 ps and skew 68.3 ps at SS and hold
+  +5.2 ps at FF, as in release 1.2.1; on the 1.0 GHz layouts insertion
+  553.8 ps and skew 46.8 ps at SS, setup +32.4 ps at SS and hold +5.9 ps at
+  FF;
+- the gated outputs' slack on the 0.8 GHz layouts (``eco-paths``);
+- the hand-off views of both grades, each checked, and the tile model's
+  accuracy on them: worst optimism in the 0.8 GHz grade +0.89, +1.13 and
+  +1.44 ps on setup and +1.12, +1.32 and +1.97 ps on hold at SS, TT and FF, in
+  the 1.0 GHz grade +0.75, +1.16 and +1.49 ps on setup and +1.41, +0.88 and
+  +1.15 ps on hold;
+- the combined drop at 1.25 times the virus power: 0.566% VDD and 0.582% VSS
+  at 0.8 GHz, 0.707% and 0.724% at 1.0 GHz, against 3%;
+- the two grades' abstracts compared by ``tests/lef_compare.py``: tile and
+  cluster equal in size, pins and every pin shape;
+- the grade report (``runs/speed_grade.rst``).
+
+Two steps failed, both on the 1.0 GHz top. Sign-off's ``electrical`` check
+found 11 inputs of the scan enable tree's level-1 buffers over the slew limit
+at SS (10 at TT and FF), the worst ``scan_enable_1_272436/A`` at 0.394 ns
+against 0.32 ns; every other check of ``viq_cluster_1ghz`` passed. The
+project's ``checks-1ghz`` step failed its spare check only, on 11 cells of the
+group ``spare_ready``: the committed list had been written before the top took
+the 0.8 GHz grade's pin shapes, and the group, which stands at the
+``disp_ready`` port buffers, moved about 15 um with them. Commit 2195bb8 wrote
+the list again from the final layout of ef3a229, which this run rebuilt byte
+for byte, and ``tests/spare_check.py`` passes on this run's layout with it.
+The slew is on the pending list (``tb/pending``). A sign-off run of the
+electrical check alone on this run's layout, with that list, marks the six
+slew items open (``open: electrical``), so a whole run would read SIGNOFF
+OPEN. No clean run of 2195bb8 or later was made.
+
+CI on a clean clone of 17f0a8d with an empty HOME passed (``ci: every step
+passed``) in 37.5 minutes on 7 cores beside this run.
+
 Release 1.2.1
 -------------
 
