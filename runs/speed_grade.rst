@@ -245,19 +245,24 @@ its limit and skips such cells, so the tree's own nets stay as built. In the
 1.0 GHz top's placement spreads the level-1 buffers further from their
 drivers.
 
-Two changes were tried in the development tree and neither landed:
+Three changes were tried in the development tree after the release run,
+and none landed:
 
 * Six rounds of the repair instead of three: rounds 4 to 6 changed nothing,
   and the layout came out byte for byte as before.
-* BUFx16f instead of BUFx8 for the tree's upper levels: the placement
-  changed, setup repair on global routes added some 5,000 cells (34,317,
-  over the top's ceiling), and 21 violations were left after the third
-  round.
+* BUFx16f instead of BUFx8 for all the tree's upper levels when the tree is
+  built at placement: the placement changed, setup repair on global routes
+  added some 5,000 cells (34,317, over the top's ceiling), and 21 violations
+  were left after the third round.
+* BUFx16f for the four buffers of levels 2 and 3 only, swapped in before
+  global routing: the same inputs got worse, up to 0.382 ns, with 15
+  violations left. The slew there comes from the wire to the level-1 buffers,
+  which a stronger driver does not cure.
 
-The item is on the pending list. The fix at the cause is to let the limit
-repair size the tree's own buffers, or to build the tree's upper levels
-from the placement of the 1.0 GHz top, and then to run the grade's sign-off
-again.
+The item is on the pending list. The fix at the cause is to break the long
+wires of the tree's upper levels, by building those levels from the 1.0 GHz
+top's own placement or by letting the limit repair buffer the tree's nets,
+and then to run the grade's sign-off again.
 
 Routed layouts against the 0.8 GHz grade
 ----------------------------------------
