@@ -242,3 +242,57 @@ proc scan_enable_tree {port fanout leaf_cell upper_cell} {
   set_dont_touch [concat [get_cells $buffers] [get_nets -of_objects [get_cells $buffers]] [get_nets [$net getName]]]
   return [llength $buffers]
 }
+
+# Puts each buffer of the scan enable tree back at the middle of its loads, from the leaves up,
+# on a global placement. Placement minimizes wire length, which is the same for a driver
+# anywhere inside its loads' bounding box, so the net to its own driver draws each buffer to
+# the side of its loads that faces the tree's root, and the wires from it to the far loads
+# grow. Each buffer goes to the middle of the bounding box of its loads' pins, the tree's top
+# buffer to that of its loads and its driver, so that the port's net stays short. A buffer
+# left without loads stays where it is. Returns the number of buffers moved.
+proc scan_enable_centre {} {
+  set block [ord::get_db_block]
+  set levels {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^scan_enable_(\d+)_} [$inst getName] -> level]} {
+      dict lappend levels $level $inst
+    }
+  }
+  if {[dict size $levels] == 0} {
+    error "scan_enable_centre: no scan enable tree"
+  }
+  set top [lindex [lsort -integer [dict keys $levels]] end]
+  set moved 0
+  foreach level [lsort -integer [dict keys $levels]] {
+    foreach inst [dict get $levels $level] {
+      set boxes {}
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend boxes [$iterm getBBox]
+        }
+      }
+      if {[llength $boxes] == 0} {
+        continue
+      }
+      if {$level == $top} {
+        set input [[$inst findITerm A] getNet]
+        set driver [$input getFirstOutput]
+        if {$driver ne "NULL"} {
+          lappend boxes [$driver getBBox]
+        }
+        foreach bterm [$input getBTerms] {
+          lappend boxes [$bterm getBBox]
+        }
+      }
+      set x_low [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+      set x_high [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+      set y_low [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+      set y_high [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+      set master [$inst getMaster]
+      $inst setLocation [expr {($x_low + $x_high - [$master getWidth]) / 2}] \
+        [expr {($y_low + $y_high - [$master getHeight]) / 2}]
+      incr moved
+    }
+  }
+  return $moved
+}

@@ -75,11 +75,8 @@ proc extract_routed {name {folder ""}} {
   }
 }
 
-# The driver of every net over its slew or capacitance limit becomes the next
-# larger cell of the same function and flavour. On a routed layout the
-# layout tool's repair_design rebuffered thousands of nets for two that were
-# over, most of them for edge rates that no limit asks for.
-proc upsize_limit_drivers {} {
+# Drivers of the nets over their slew or capacitance limit, as a dict of instance names
+proc limit_violators {} {
   with_output_to_variable text {
     report_check_types -max_slew -max_capacitance -violators
   }
@@ -95,6 +92,22 @@ proc upsize_limit_drivers {} {
       dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
     }
   }
+  return $drivers
+}
+
+# The driver of every net over its slew or capacitance limit becomes the next
+# larger cell of the same function and flavour. On a routed layout the
+# layout tool's repair_design rebuffered thousands of nets for two that were
+# over, most of them for edge rates that no limit asks for.
+# Where even the largest such cell leaves a load's slew above nine tenths of
+# the limit, the wire itself is slow, and a larger driver would leave no
+# margin: the driver keeps its cell, and a buffer of its flavour halfway
+# between it and its loads' middle takes the loads. A 158 um wire, half of it
+# on M2, left 305 ps at its far load behind a BUFx24.
+# The cells' max_transition in the kit's Liberty, ps
+set ::limit_slew_ps 320.0
+proc upsize_limit_drivers {} {
+  set drivers [limit_violators]
   foreach name [dict keys $drivers] {
     if {[[[ord::get_db_block] findInst $name] isDoNotTouch]} {
       continue
@@ -103,19 +116,63 @@ proc upsize_limit_drivers {} {
     set cell [get_lib_cells -of_objects $inst]
     set flavour [regsub {^.*_} [get_name $cell] {}]
     set area [get_property $cell area]
-    set best ""
+    set larger {}
     foreach candidate [sta::find_equiv_cells $cell] {
-      set candidate_area [get_property $candidate area]
-      if {[regsub {^.*_} [get_name $candidate] {}] eq $flavour && $candidate_area > $area
-          && ($best eq "" || $candidate_area < [get_property $best area])} {
-        set best $candidate
+      if {[regsub {^.*_} [get_name $candidate] {}] eq $flavour && [get_property $candidate area] > $area} {
+        lappend larger [list [get_property $candidate area] $candidate]
       }
     }
-    if {$best ne ""} {
-      puts "limits: $name from [get_name $cell] to [get_name $best]"
-      replace_cell $inst $best
+    set larger [lmap item [lsort -real -index 0 $larger] {lindex $item 1}]
+    set wire_bound 1
+    if {[llength $larger] > 0} {
+      replace_cell $inst [lindex $larger end]
+      set wire_bound [expr {[load_slew_ps $name] > 0.9 * $::limit_slew_ps}]
+      replace_cell $inst $cell
+    }
+    if {!$wire_bound} {
+      puts "limits: $name from [get_name $cell] to [get_name [lindex $larger 0]]"
+      replace_cell $inst [lindex $larger 0]
+      continue
+    }
+    limit_repeater $name $flavour
+  }
+}
+
+# Worst slew at the loads of the net that the instance drives, ps
+proc load_slew_ps {name} {
+  set driver [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    foreach property {slew_max_rise slew_max_fall} {
+      set worst [expr {max($worst, [get_property $pin $property])}]
     }
   }
+  return $worst
+}
+
+# A buffer on the net that the instance drives, halfway between the driver
+# and the middle of its loads, which it takes over
+proc limit_repeater {name flavour} {
+  set driver [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "limits: $name has [llength $driver] outputs"
+  }
+  set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+  set block [ord::get_db_block]
+  set xs {}
+  set ys {}
+  foreach pin $loads {
+    set box [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set box [[[$block findInst $name] findITerm [get_property $driver lib_pin_name]] getBBox]
+  set x [expr {(([$box xMin] + [$box xMax]) / 2.0 + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2.0}]
+  set y [expr {(([$box yMin] + [$box yMax]) / 2.0 + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2.0}]
+  set buffer [insert_buffer -buffer_cell [get_lib_cells */BUFx4f_ASAP7_75t_$flavour] -load_pins $loads \
+    -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+    -buffer_name limit_repeater -net_name limit_net]
+  puts "limits: $name drives [llength $loads] loads through [get_full_name $buffer] (BUFx4f_ASAP7_75t_$flavour)"
 }
 
 # Repair rounds on extracted wires after detailed routing, for hold and for

@@ -29,6 +29,11 @@ export SPEND_SLACK = 0
 # the pins by their edge constraints
 export PIN_LIST =
 
+# Placement
+# 1 puts the scan enable tree's buffers back at the middle of their loads after timing-driven
+# placement (scan_enable_centre in flow/lib/scan.tcl)
+export SCAN_ENABLE_CENTRE = 0
+
 # Routing
 # M8 and M9 carry power only.
 export MIN_ROUTING_LAYER = M2

@@ -133,6 +133,11 @@ set_dont_touch [get_cells $port_buffers]
 global_placement -timing_driven -density 0.6
 unset_dont_touch [get_cells $port_buffers]
 
+# Scan enable tree back on its loads, where the grade asks for it (SCAN_ENABLE_CENTRE)
+if {$::env(SCAN_ENABLE_CENTRE)} {
+  puts "scan enable buffers centred on their loads: [scan_enable_centre]"
+}
+
 # Scan enable strays
 # The timing-driven placement carries some scan flops far from the leaf buffer
 # planned for them, and the tree's nets are kept from repair. A ring flop
@@ -174,6 +179,9 @@ foreach leaf $leaves {
   }
 }
 puts "scan enable loads moved to a nearer leaf: $moved"
+if {$::env(SCAN_ENABLE_CENTRE) && $moved > 0} {
+  puts "scan enable buffers centred on their loads again: [scan_enable_centre]"
+}
 
 estimate_parasitics -placement
 repair_design
