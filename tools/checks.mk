@@ -221,3 +221,32 @@ endef
 $(foreach level,viq_tile viq_cluster,$(foreach layout,frozen eco,$(foreach mode,func shift,\
   $(eval $(call eco_paths_run,$(level),$(layout),$(mode))))))
 $(foreach level,viq_tile viq_cluster,$(eval $(call eco_paths_level,$(level))))
+
+# Grade report (make grade-report): port-group slack, the loop's cells and area by kind, and
+# the scan enable tree, of each level and grade; grade_report_dir is set by the Makefile
+# $(call grade_report_run,LEVEL,GRADE,LAYOUT FOLDER)
+define grade_report_run
+	@mkdir -p $(grade_report_dir)
+	LEVEL=$(1) LAYOUT=$(BUILD)/$(3)/$(1).odb SPEF=$(BUILD)/$(3)/$(1).spef \
+	  SDC_FILE=$(BUILD)/grades/$(2)/$(1)/func.sdc LIB_FILES="$(call checks_libs,$(1),SS)" \
+	  TILE_LIB=$(if $(filter viq_cluster,$(1)),$(BUILD)/$(if $(filter 1ghz,$(2)),viq_tile_1ghz/views,viq_tile/$(ECO)/views)/viq_tile_slow.lib) \
+	  PLATFORM_DIR=$(checks_platform) REPORT=$(grade_report_dir)/$(1)_$(2).rpt \
+	  laypnr -threads $(CHECKS_THREADS) -exit tests/grade_report.tcl > $(grade_report_dir)/$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(grade_report_dir)/$(1)_$(2).log; exit 1; }
+	@cat $(grade_report_dir)/$(1)_$(2).rpt
+endef
+# The scan enable tree of each level and grade by tree level: nets, lengths and the worst slew
+# at SS against the limit, as figures (sign-off judges the slew)
+# $(call scan_tree_run,LEVEL,GRADE,LAYOUT FOLDER)
+define scan_tree_run
+	LAYOUT=$(BUILD)/$(3)/$(1).odb SPEF=$(BUILD)/$(3)/$(1).spef \
+	  SDC_FILE=$(BUILD)/grades/$(2)/$(1)/func.sdc LIB_FILES="$(call checks_libs,$(1),SS)" \
+	  TILE_LIB=$(if $(filter viq_cluster,$(1)),$(BUILD)/$(if $(filter 1ghz,$(2)),viq_tile_1ghz/views,viq_tile/$(ECO)/views)/viq_tile_slow.lib) \
+	  PLATFORM_DIR=$(checks_platform) SLEW_LIMIT_NS=$(SCAN_TREE_SLEW_LIMIT_NS) \
+	  REPORT=$(grade_report_dir)/scan_enable_$(1)_$(2).rpt \
+	  laypnr -threads $(CHECKS_THREADS) -exit tests/scan_enable_report.tcl > $(grade_report_dir)/scan_enable_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(grade_report_dir)/scan_enable_$(1)_$(2).log; exit 1; }
+	@cat $(grade_report_dir)/scan_enable_$(1)_$(2).rpt
+endef
+# The cells' max_transition in the kit's Liberty (320 ps), which sign-off takes as the slew limit
+SCAN_TREE_SLEW_LIMIT_NS := 0.32
