@@ -168,17 +168,7 @@ lef-compare-check:
 # Port-group slack, the loop's cells and area by kind of each level and grade, on the routed
 # layouts
 grade_report_dir := $(SIGNOFF_OUT)/grade_report
-# $(call grade_report_run,LEVEL,GRADE,LAYOUT FOLDER)
-define grade_report_run
-	@mkdir -p $(grade_report_dir)
-	LEVEL=$(1) LAYOUT=$(BUILD)/$(3)/$(1).odb SPEF=$(BUILD)/$(3)/$(1).spef \
-	  SDC_FILE=$(BUILD)/grades/$(2)/$(1)/func.sdc LIB_FILES="$(call checks_libs,$(1),SS)" \
-	  TILE_LIB=$(if $(filter viq_cluster,$(1)),$(BUILD)/$(if $(filter 1ghz,$(2)),viq_tile_1ghz/views,viq_tile/$(ECO)/views)/viq_tile_slow.lib) \
-	  PLATFORM_DIR=$(checks_platform) REPORT=$(grade_report_dir)/$(1)_$(2).rpt \
-	  laypnr -threads $(CHECKS_THREADS) -exit tests/grade_report.tcl > $(grade_report_dir)/$(1)_$(2).log 2>&1 \
-	  || { tail -20 $(grade_report_dir)/$(1)_$(2).log; exit 1; }
-	@cat $(grade_report_dir)/$(1)_$(2).rpt
-endef
+# grade_report_run and scan_tree_run are in tools/checks.mk.
 grade-report-build:
 	+$(MAKE) GRADE=800mhz $(BUILD)/grades/800mhz/viq_tile/func.sdc $(BUILD)/grades/800mhz/viq_cluster/func.sdc
 	+$(MAKE) GRADE=1ghz $(BUILD)/grades/1ghz/viq_tile/func.sdc $(BUILD)/grades/1ghz/viq_cluster/func.sdc
@@ -186,6 +176,10 @@ grade-report-build:
 	$(call grade_report_run,viq_tile,1ghz,viq_tile_1ghz/final)
 	$(call grade_report_run,viq_cluster,800mhz,viq_cluster/$(ECO))
 	$(call grade_report_run,viq_cluster,1ghz,viq_cluster_1ghz/final)
+	$(call scan_tree_run,viq_tile,800mhz,viq_tile/$(ECO))
+	$(call scan_tree_run,viq_tile,1ghz,viq_tile_1ghz/final)
+	$(call scan_tree_run,viq_cluster,800mhz,viq_cluster/$(ECO))
+	$(call scan_tree_run,viq_cluster,1ghz,viq_cluster_1ghz/final)
 
 # Each step of the sign-off run writes its log and exit status to SIGNOFF_STEPS; the steps run
 # three at a time, and the run fails afterwards if any step failed. The cluster's runs wait for

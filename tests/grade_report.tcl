@@ -3,24 +3,9 @@
 # Environment: LEVEL, LAYOUT (.odb), SPEF (empty when placed), SDC_FILE, LIB_FILES (SS),
 # TILE_LIB (the cluster: the tile's SS view), REPORT
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-if {[info exists ::env(TILE_LIB)] && $::env(TILE_LIB) ne ""} {
-  read_liberty $::env(TILE_LIB)
-}
-read_db $::env(LAYOUT)
-set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
-if {$routed} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(SDC_FILE)
-if {$routed} {
-  read_spef $::env(SPEF)
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] read_layout.tcl]
+set routed [read_layout]
+read_wires $routed
 
 set report [open $::env(REPORT) w]
 puts $report "# $::env(LEVEL) [expr {$routed ? {routed, extracted wires} : {placed, estimated wires}}], SS"
