@@ -259,10 +259,79 @@ and none landed:
   violations left. The slew there comes from the wire to the level-1 buffers,
   which a stronger driver does not cure.
 
-The item is on the pending list. The fix at the cause is to break the long
-wires of the tree's upper levels, by building those levels from the 1.0 GHz
-top's own placement or by letting the limit repair buffer the tree's nets,
-and then to run the grade's sign-off again.
+Each of the three changed the drive, not the wire. The tree's nets, read
+level by level on the release layout with ``tests/scan_enable_report.tcl``
+(SS, extracted wires), show where the wire comes from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets driven by
+     - 0.8 GHz top: longest routed net, worst slew
+     - 1.0 GHz top, release 1.3
+     - 1.0 GHz top, buffers centred
+   * - port buffer (to the level-3 buffer)
+     - 74.0 um, 0.128 ns
+     - 0.9 um, 0.014 ns
+     - 114.9 um, 0.220 ns
+   * - level 3 (3 level-2 buffers)
+     - 131.6 um, 0.131 ns
+     - 37.0 um, 0.031 ns
+     - 220.1 um, 0.186 ns
+   * - level 2 (33 level-1 buffers)
+     - 241.6 um, 0.189 ns
+     - 309.7 um, 0.394 ns
+     - 275.9 um, 0.195 ns
+   * - level 1 (394 leaves)
+     - 145.9 um, 0.134 ns
+     - 210.0 um, 0.247 ns
+     - 176.2 um, 0.110 ns
+   * - leaves (4,724 scan enables)
+     - 142.1 um, 0.169 ns
+     - 207.0 um, 0.303 ns
+     - 145.1 um, 0.167 ns
+
+In the 1.0 GHz top of release 1.3 the port buffer, the level-3 buffer and
+the first level-2 buffer sat together at x = 61 to 63 um, 55 um in from the
+``scan_en`` pin, and the other two level-2 buffers at x = 94 um; in the
+0.8 GHz top those two sat at x = 192 um, in the middle of the die. The top's
+upper nets run mostly on M6 and M7 in both grades already. The cause is where
+the buffers stand. The tree is built at the loads' centroids on the first
+placement, but its buffers are free in the timing-driven placement that
+follows, and that placement counts wire length: for a driver anywhere inside
+its loads' bounding box the length is the same, so the one net to its own
+driver draws each buffer to the edge of that box nearest the root. A level-2
+buffer at the west end of its loads then drove a 310 um wire whose far end,
+at the level-1 buffers, saw 0.394 ns. The leaves drifted the same way, and one
+leaf had taken 35 loads that the stray move had sent to it, 0.303 ns at SS.
+
+The fourth try, which landed, centres the tree on its loads after the
+timing-driven placement: ``scan_enable_centre`` (``flow/lib/scan.tcl``) puts
+each buffer, from the leaves up, at the middle of its loads' bounding box,
+and the top buffer at the middle of its loads and the port buffer. It runs
+again after the stray move, since that changes the leaves' loads. The
+1.0 GHz grade turns it on (``SCAN_ENABLE_CENTRE`` in ``flow/grades/1ghz.mk``);
+the 0.8 GHz grade keeps its tree as released, 131 ps inside the limit. At
+placement, on estimated wires, the worst input of the tree went from 0.674
+to 0.182 ns. Routed, the level-2 nets' far ends fell from 0.394 to 0.195 ns;
+the worst pin of the tree is now the level-3 buffer's input at the end of the
+port buffer's 115 um net, 0.220 ns, 100 ps inside the limit.
+
+The new placement left another net over the limit: a setup-repair buffer at
+x = 108 um drove six loads 80 to 130 um east along the spine over a 158 um
+wire, half of it on M2, 0.349 ns at SS. The limit repair on extracted wires
+upsized its driver a size a round, which does not cure a wire: a BUFx24 would
+still have left 0.305 ns. The repair now tries the largest cell of the
+driver's function first; where that leaves a load above nine tenths of the
+limit, it keeps the driver and puts a buffer halfway between the driver and
+its loads' middle to take the loads (``upsize_limit_drivers`` in
+``flow/lib/stage.tcl``). It did so at the second round, and the third round
+found no net over a limit. In the 0.8 GHz top the one driver that the repair
+upsized is sized as before, and the four 0.8 GHz DEFs and the 1.0 GHz tile's
+rebuilt with both changes equal those of release 1.3 byte for byte. The
+1.0 GHz top now routes at +9.6 ps in the flow with 29,144 cells (+10.2 ps and
+29,173 before), and sign-off reads +12.4 ps of setup at SS and +4.6 ps of hold
+at FF (release 1.3: +19.0 and +4.9 ps; ``runs/release.rst``).
 
 Routed layouts against the 0.8 GHz grade
 ----------------------------------------
@@ -272,12 +341,13 @@ Routed layouts against the 0.8 GHz grade
    :alt: Routed 1.0 GHz cluster, the same floorplan as the 0.8 GHz one, M2 to M7
 
 
-The release run's grade report (``build/signoff/grade_report/``) reads both
-grades' routed layouts on their extracted wires at SS, in one-corner
-sessions of ``tests/grade_report.tcl``. Sign-off's own figures are in
-``runs/release.rst``. At the top the report reads the tile's timing model, so
-the ``iss_credit`` group there is the model's figure, which flat timing reads
-better (+221 ps at FF and more than +32 ps at SS, the flat worst path).
+The grade report of release 1.3.1's release run (``build/signoff/grade_report/``,
+run of commit 5df4686) reads both grades' routed layouts on their extracted
+wires at SS, in one-corner sessions of ``tests/grade_report.tcl``. Sign-off's
+own figures are in ``runs/release.rst``. At the top the report reads the
+tile's timing model, so the ``iss_credit`` group there is the model's figure,
+which flat timing reads better (+219 ps at FF and +28.6 ps at SS, the flat
+worst path).
 
 .. list-table::
    :header-rows: 1
@@ -309,25 +379,25 @@ better (+221 ps at FF and more than +32 ps at SS, the flat worst path).
      - 1.0 GHz
    * - ``disp_*`` in; ``disp_ready`` out
      - +176.4 ps; +234.4 ps
-     - +91.4 ps; +247.5 ps
+     - +97.8 ps; +240.2 ps
    * - ``ld_*``, ``flush_*``, ``wb_*`` in
      - +312.8, +368.4, +83.6 ps
-     - +181.1, +242.7, +110.7 ps
+     - +182.0, +250.8, +124.5 ps
    * - ``iss_credit`` in (model); ``iss_valid``, ``iss_payload`` out
      - +96.7 ps; +75.0 ps
-     - +10.2 ps; +99.8 ps
+     - +9.6 ps; +73.9 ps
    * - registers to tiles; tiles to registers
      - +234.8 ps; +738.6 ps
-     - +150.5 ps; +584.5 ps
+     - +150.0 ps; +590.3 ps
    * - ``scan_in`` to tiles; tiles to ``scan_out``
      - +94.4 ps; +72.0 ps
-     - +71.4 ps; +101.3 ps
+     - +83.2 ps; +92.5 ps
    * - the ring node's count of issued segments
      - +54.7 ps
-     - +223.9 ps
+     - +239.8 ps
    * - between registers, worst
      - +54.7 ps (the count)
-     - +31.3 ps (steering register)
+     - +37.2 ps (steering register)
 
 Cell area and instances by kind, without taps and fill, in each tile and in
 the top (tiles not counted):
@@ -344,7 +414,7 @@ the top (tiles not counted):
      - 3,276, 1,196.3 um2
      - 3,276, 1,196.6 um2
      - 4,694, 1,715.8 um2
-     - 4,694, 1,716.6 um2
+     - 4,694, 1,716.8 um2
    * - clock gates
      - 17, 7.0 um2
      - 17, 5.8 um2
@@ -354,12 +424,12 @@ the top (tiles not counted):
      - 149, 34.4 um2
      - 155, 41.5 um2
      - 503, 79.6 um2
-     - 473, 75.3 um2
+     - 483, 78.4 um2
    * - hold buffers
      - 1,715, 134.4 um2
      - 1,765, 106.0 um2
      - 1,842, 143.9 um2
-     - 1,251, 99.5 um2
+     - 1,208, 96.9 um2
    * - scan enable tree
      - 301, 32.6 um2
      - 301, 32.6 um2
@@ -374,7 +444,7 @@ the top (tiles not counted):
      - 1,658, 151.5 um2
      - 1,895, 152.8 um2
      - 5,226, 503.7 um2
-     - 5,265, 492.5 um2
+     - 5,268, 493.6 um2
    * - spare cells
      - 101, 8.7 um2
      - 101, 8.7 um2
@@ -384,22 +454,22 @@ the top (tiles not counted):
      - 18,693, 2,064.2 um2
      - 18,865, 2,066.9 um2
      - 14,678, 1,475.9 um2
-     - 14,795, 1,489.8 um2
+     - 14,796, 1,490.3 um2
    * - total
      - 26,511, 3,676.3 um2
      - 26,976, 3,658.6 um2
      - 29,703, 4,145.8 um2
-     - 29,237, 4,100.8 um2
+     - 29,208, 4,103.2 um2
    * - SLVT
      - 248
      - 3,092 (11.5%)
      - 398
-     - 814
+     - 820
 
 The 1.0 GHz tile holds 465 more instances in 17.7 um2 less area: more and
 smaller hold cells, and threshold swaps in place of larger cells. With the
-eight tiles the 1.0 GHz top holds 29,245 instances against 29,711 at 0.8 GHz,
-under its ceiling of 30,000, with 591 fewer hold buffers and 39 more
+eight tiles the 1.0 GHz top holds 29,216 instances against 29,711 at 0.8 GHz,
+under its ceiling of 30,000, with 634 fewer hold buffers and 42 more
 repeaters than the 0.8 GHz top.
 
 What was not done
