@@ -199,8 +199,8 @@ the run that covers each row and what it gave in the release run of release
        the ring node's 32-bit count of issued segments, came out of
        synthesis at 1.0 ns with over 200 ps to spare.
      - ``tests/instance_kinds.tcl`` on the routed 1.0 GHz top:
-       29,245 against 29,711 at 0.8 GHz, by kind in
-       ``runs/speed_grade.rst``.
+       29,216 against 29,711 at 0.8 GHz in the release run of release
+       1.3.1, by kind in ``runs/speed_grade.rst``.
    * - 13
      - Budgets as shares of the period give ``disp_*`` 400 ps instead of
        500, and ``iss_credit`` into a tile, which had about 454 ps inside the
@@ -211,10 +211,9 @@ the run that covers each row and what it gave in the release run of release
        625 ps). The scan ports, which the top carries along the spine, get
        800 ps.
      - Slack of every port group at SS from the placed trial on
-       (``runs/speed_grade.rst``). Sign-off of ``viq_cluster_1ghz``: worst
-       setup +19.0 ps at SS, at ``iss_credit[5]`` into tile 5. The
-       configuration is open on one item, slew in the scan enable tree
-       (README).
+       (``runs/speed_grade.rst``). Sign-off of ``viq_cluster_1ghz`` in the
+       release run of release 1.3.1: SIGNOFF PASS, worst setup +12.4 ps at
+       SS, at ``iss_credit[6]`` into tile 6.
    * - 14
      - The loop holds about 6,000 instances, up to a quarter of a tile, so
        SLVT on all of it would use the whole limit.

@@ -70,7 +70,7 @@ Clocks
        the Liberty model, is 548 ps late and 470 ps early at SS, 411 ps at TT
        and 337 ps at FF for a rising edge (estimates from the 0.8 GHz model).
        The limit is 595 ps, and flat timing of the full netlists reads
-       576.1 ps at SS in the 0.8 GHz grade and 553.8 ps in the 1.0 GHz
+       576.1 ps at SS in the 0.8 GHz grade and 578.4 ps in the 1.0 GHz
        grade.
    * - ``ring_clk``
      - 10 ns
@@ -417,7 +417,7 @@ corner (*Accuracy of the tile's timing model*, ``runs/model_accuracy.rst``).
 Flat timing there reads the joined boundary nets described under
 *Parasitics* below (``runs/flat_timing_stitch.rst``). The worst remaining
 optimism, model slack minus flat slack, on the released layouts of each
-grade in the release run of release 1.3 is below.
+grade in the release run of release 1.3.1 is below.
 
 .. list-table::
    :header-rows: 1
@@ -430,18 +430,18 @@ grade in the release run of release 1.3 is below.
    * - SS
      - 0.9 ps (``tag_*``)
      - 1.1 ps (``free_count``)
-     - 0.8 ps (``scan_en``)
-     - 1.4 ps (``scan_out``)
+     - 0.7 ps (``scan_en``)
+     - 1.5 ps (``scan_out``)
    * - TT
      - 1.1 ps (``tag_*``)
      - 1.3 ps (``free_count``)
-     - 1.2 ps (``scan_en``)
-     - 0.9 ps (``iss_*``)
+     - 1.0 ps (``scan_in``)
+     - 0.8 ps (``iss_*``)
    * - FF
      - 1.4 ps (``scan_en``)
      - 2.0 ps (``scan_out``)
-     - 1.5 ps (``scan_en``)
-     - 1.2 ps (``iss_*``)
+     - 1.3 ps (``scan_en``)
+     - 1.2 ps (``scan_out``)
 
 It comes from the tile's side of each boundary net, which the model holds as a
 pin capacitance. An integrator must keep 2 ps of setup and 2 ps of hold, the
@@ -518,13 +518,11 @@ behind the gates go untimed. The project's flat timing holds the scan flops'
 Sign-off status
 ---------------
 
-Both levels of the 0.8 GHz grade and the 1.0 GHz tile pass the sign-off
-command in the release run, and the project's own checks pass on them (README,
-``runs/release.rst``). The 1.0 GHz top is not signed off: it fails the slew
-limit at 10 to 11 inputs of its scan enable tree, by up to 74 ps, which is the
-one row of the pending list (``tb/pending``); it passes every other check.
-An integrator of the 1.0 GHz grade should hold that tree's nets to the slew
-limit before taping out. Every window of the 1.0 GHz tile has been through
+Both levels of both grades pass the sign-off command in the release run of
+release 1.3.1, and the project's own checks pass on them (README,
+``runs/release.rst``); the pending list is empty. The 1.0 GHz top's worst slew
+at SS is 0.313 ns against 0.32 ns, at a functional pin, and its scan enable
+tree's 0.220 ns (``runs/scan_enable_tree.rst``). Every window of the 1.0 GHz tile has been through
 the DRC deck in at least one draw (``runs/drc_sampling.rst``). The rest of
 this section describes the 0.8 GHz grade's layouts.
 

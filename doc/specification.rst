@@ -2000,7 +2000,7 @@ SLVT, area and power at 1.0 GHz
    :header-rows: 1
    :widths: 40 30 30
 
-   * - figure (release run)
+   * - figure (release run of release 1.3.1)
      - 0.8 GHz
      - 1.0 GHz
    * - SLVT, tile (plan 20%, limit 25%)
@@ -2008,38 +2008,39 @@ SLVT, area and power at 1.0 GHz
      - 11.46%
    * - SLVT, top; both levels (limit 25%)
      - 1.34%; 0.99%
-     - 2.78%; 10.43%
+     - 2.81%; 10.43%
    * - tile utilization (52% +- 0.5)
      - 52.40%
      - 52.14%
    * - top instances, with 8 tiles (ceiling 30,000)
      - 29,711
-     - 29,245
+     - 29,216
    * - tile virus power at TT
      - 3.596 mW
      - 4.565 mW
    * - cluster virus power at TT
      - 34.63 mW
-     - 43.81 mW
+     - 43.85 mW
    * - drop, tile, VDD and VSS
      - 0.107%, 0.114%
      - 0.128%, 0.135%
    * - drop, top, VDD and VSS
      - 0.346%, 0.351%
-     - 0.438%, 0.444%
+     - 0.449%, 0.444%
    * - both levels at 1.25 times virus power, VDD and VSS (limit 3%)
      - 0.566%, 0.582%
-     - 0.707%, 0.724%
+     - 0.721%, 0.724%
 
 The 1.0 GHz tile keeps its area to 52% by threshold swaps rather than
 upsizing on global routes, the kit's smallest delay cell for hold, synthesis
 aimed at 1.1 ns and repairs that give back slack beyond their target. Virus
 power rises with the clock and with SLVT leakage, and the drops rise with it.
 
-The 1.0 GHz top meets timing at every corner in both modes, with +19.0 ps of
-setup at SS and +4.9 ps of hold at FF at sign-off, but not yet the slew limit
-of 0.32 ns. Up to eleven inputs of its scan enable tree's level-1 buffers
-reach 0.394 ns at SS (``runs/speed_grade.rst``, *Scan enable slew*).
+The 1.0 GHz top meets timing at every corner in both modes, with +12.4 ps of
+setup at SS and +4.6 ps of hold at FF at sign-off, and the slew limit of
+0.32 ns. Its scan enable tree's buffers are centred on their loads after
+placement; without that, in release 1.3, the tree's level-1 inputs reached
+0.394 ns at SS (``runs/speed_grade.rst``, *Scan enable slew*).
 
 Sizing with ENTRIES
 -------------------

@@ -291,8 +291,10 @@ Speed grade at 1.0 GHz
 The 1.0 GHz grade keeps the 0.8 GHz grade's grids: the tile's compare-array
 straps and clock buffer padding, and the top's channel straps and bump feed
 points (``runs/speed_grade.rst``). Virus power rises with the clock and with
-the leakage of the tile's SLVT cells. In the release run of release 1.3
-(``runs/release.rst``):
+the leakage of the tile's SLVT cells. In the release run of release 1.3.1
+(``runs/release.rst``), in which the 1.0 GHz top was laid out again with its
+scan enable tree centred on its loads (release 1.3: top 43.81 mW, 0.438% VDD
+and 0.444% VSS; 0.707% and 0.724% at 1.25 times):
 
 .. list-table::
    :header-rows: 1
@@ -309,15 +311,15 @@ the leakage of the tile's SLVT cells. In the release run of release 1.3
      - 0.128%, 0.135%
    * - top, with its eight tiles
      - 34.63 mW
-     - 43.81 mW
+     - 43.85 mW
      - 0.346%, 0.351%
-     - 0.438%, 0.444%
+     - 0.449%, 0.444%
 
 The combined drop of the release run's ``virus-ir-1ghz`` step::
 
   # static drop in % of the supply: viq_tile_1ghz and viq_cluster_1ghz at virus power, and both at 1.25 times it
   rail       tile      top      sum    x1.25    limit
-  VDD       0.128    0.438    0.566    0.707     3.00
+  VDD       0.128    0.449    0.577    0.721     3.00
   VSS       0.135    0.444    0.579    0.724     3.00
 
 The specification's estimate was about 0.73% of 3% at 1.25 times the

@@ -1,6 +1,122 @@
 Release runs
 ============
 
+Release 1.3.1
+-------------
+
+The figures of release 1.3.1 come from one ``make signoff CPUS=0-9`` from a
+clean clone of commit 5df4686, with ``build/`` an empty folder. It ended with
+exit status 0 after 123 minutes on 15 cores, beside CI on five of them::
+
+  SIGNOFF PASS viq_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS viq_tile_scan_quiet: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS viq_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS viq_tile_1ghz: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS viq_cluster_scan_quiet: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  SIGNOFF PASS viq_cluster_1ghz: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  signoff: every step passed
+
+Release 1.3.1 changes the 1.0 GHz top's layout alone. Its scan enable tree's
+buffers are centred on their loads after timing-driven placement, and the
+limit repair on extracted wires buffers a net that its wire, not its driver,
+puts over the slew limit (``runs/speed_grade.rst``, *Scan enable slew*). The
+pending list is empty. The lock check is not applicable in a clone, which has
+no locked copy beside it to compare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup at SS
+     - hold at FF
+     - virus power
+     - IR drop VDD, VSS
+     - worst slew at SS
+   * - ``viq_tile``, ``viq_tile_scan_quiet``
+     - +110.6 ps
+     - +5.65 ps
+     - 3.596 mW
+     - 0.107%, 0.114%
+     - as in release 1.3
+   * - ``viq_cluster``
+     - +55.1 ps
+     - +5.17 ps
+     - 34.62 mW
+     - 0.345%, 0.351%
+     - as in release 1.3
+   * - ``viq_cluster_scan_quiet``
+     - +55.3 ps
+     - +5.22 ps
+     - 34.63 mW
+     - 0.346%, 0.351%
+     - as in release 1.3
+   * - ``viq_tile_1ghz``
+     - +24.3 ps
+     - +6.03 ps
+     - 4.565 mW
+     - 0.128%, 0.135%
+     - as in release 1.3
+   * - ``viq_cluster_1ghz``
+     - +12.4 ps
+     - +4.59 ps
+     - 43.85 mW
+     - 0.449%, 0.444%
+     - 0.313 ns (``rebuffer5296/A``); tree 0.220 ns
+
+Every run matched the figures of ``runs/signoff.csv`` (the record check); the
+1.0 GHz top's rows there are release 1.3's, and its new figures lie within
+2% of them (setup within 2% of the period).
+
+The scan enable tree at SS, from the run's grade report
+(``build/signoff/grade_report/scan_enable_*.rpt``), level by level in
+``runs/scan_enable_tree.rst`` (*Tree by level and grade*). Worst slew and
+its margin to 0.32 ns::
+
+  tile, 0.8 GHz   0.1699 ns  +0.150 ns  scan_enable_1_15892/A   (level 2's nets)
+  top, 0.8 GHz    0.1886 ns  +0.131 ns  scan_enable_1_322441/A  (level 2's nets)
+  tile, 1.0 GHz   0.1267 ns  +0.193 ns  scan_enable_1_22899/A   (level 2's nets)
+  top, 1.0 GHz    0.2202 ns  +0.100 ns  scan_enable_3_02445/A   (the port buffer's net)
+
+Checksums of release 1.3.1's DEFs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five DEFs other than the 1.0 GHz top's equal those of release 1.3's
+release run, byte for byte (md5 and sha256 as listed under release 1.3
+below). The 1.0 GHz top's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - DEF
+     - md5
+     - sha256
+   * - ``build/viq_cluster_1ghz/final/viq_cluster.def`` (1.0 GHz cluster)
+     - ``617fcfa49d0a65a855575d40f19774a9``
+     - ``4829d1964970e8408b4b147a8c00c4b86fa82ef6b87752f8ba15232516b62791``
+
+The project's own steps all passed, on the 0.8 GHz layouts with the figures
+of release 1.3. On the 1.0 GHz layouts:
+
+- floorplan checks (tile 52.14%) and the bump feed points;
+- scan shift through 4 and 37 chains, reset from X, the spare check on the
+  list written from this layout (commit 5df4686; 338 cells in place), SLVT
+  11.46% in the tile, 2.81% in the top and 10.43% over both levels, and
+  29,216 top instances with the eight tiles (245,016 in all);
+- flat timing with the boundary nets joined: insertion 578.4 ps and skew
+  61.3 ps at SS, setup +28.6 ps at SS and hold +4.6 ps at FF (release 1.3:
+  553.8 ps, 46.8 ps, +32.4 ps, +5.9 ps);
+- the hand-off views, and the tile model's accuracy on them: worst optimism
+  +0.74, +0.96 and +1.27 ps on setup and +1.52, +0.76 and +1.21 ps on hold at
+  SS, TT and FF (at most 2 ps, the integrator's margin);
+- the combined drop at 1.25 times the virus power: 0.721% VDD and 0.724% VSS
+  against 3%;
+- the two grades' abstracts, tile and cluster, equal in size, pins and every
+  pin shape (``tests/lef_compare.py``);
+- the grade report (``runs/speed_grade.rst``).
+
+CI on a clean clone of 5df4686 with an empty HOME passed (``ci: every step
+passed``) in 31.4 minutes on five cores beside this run.
+
 Release 1.3
 -----------
 
