@@ -115,7 +115,9 @@ of release 1.3. On the 1.0 GHz layouts:
 - the grade report (``runs/speed_grade.rst``).
 
 CI on a clean clone of 5df4686 with an empty HOME passed (``ci: every step
-passed``) in 31.4 minutes on five cores beside this run.
+passed``) in 31.4 minutes on five cores beside this run, and on one of
+2cba121, which declares the release, in 23.1 minutes on 15 cores with
+nothing else running.
 
 Release 1.3
 -----------
