@@ -45,6 +45,8 @@ checks_tile_views.$(ECO) := $(BUILD)/viq_tile/$(ECO)/views
 checks_tile_views := $(checks_tile_views.$(CHECKS_LAYOUT))
 checks_spare_list.final = flow/$(1)/spares$(GRADE_SUFFIX).txt
 checks_spare_list.$(ECO) = eco/$(ECO)/$(1)_spares.txt
+NO_LOAD_KNOWN ?= tests/no_load_known.txt
+checks_pin := $(if $(CPUS),taskset -c $(CPUS))
 
 # The top's SPEF with each net across a tile's edge joined to every copy's part of it,
 # and the tile's SPEF without those nets, read once for each copy
@@ -79,8 +81,10 @@ $(1)_timing := $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-
 
 .PHONY: checks-$(checks_name.$(1)) scan-shift-$(checks_name.$(1)) reset-x-$(checks_name.$(1))
 .PHONY: flat-timing-$(checks_name.$(1)) vt-share-$(checks_name.$(1)) spares-$(checks_name.$(1)) $$($(1)_timing)
+.PHONY: no-load-$(checks_name.$(1))
 checks-$(checks_name.$(1)): scan-shift-$(checks_name.$(1)) reset-x-$(checks_name.$(1)) \
-  flat-timing-$(checks_name.$(1)) vt-share-$(checks_name.$(1)) spares-$(checks_name.$(1))
+  flat-timing-$(checks_name.$(1)) vt-share-$(checks_name.$(1)) spares-$(checks_name.$(1)) \
+  no-load-$(checks_name.$(1))
 flat-timing-$(checks_name.$(1)): $$($(1)_timing)
 
 # Cell models in the level's flavors
@@ -124,11 +128,49 @@ $$($(1)_checks)/spares.txt: $(call checks_layout,$(1)).odb tests/spare_list.tcl
 
 spares-$(checks_name.$(1)): $$($(1)_checks)/spares.txt
 	python3 tests/spare_check.py $(call checks_spare_list.$(CHECKS_LAYOUT),$(1)) $$<
+
+# Cells that drive no pin, against the committed list of known ones
+no-load-$(checks_name.$(1)): $(call checks_layout,$(1)).odb tests/no_load_check.tcl $(NO_LOAD_KNOWN)
+	@mkdir -p $$($(1)_checks)
+	@echo "laypnr tests/no_load_check.tcl > $$($(1)_checks)/no_load.rpt"
+	@LAYOUT=$$< LAYOUT_NAME=$(1)$(GRADE_SUFFIX)/$(CHECKS_LAYOUT) \
+	  SPARE_LIST=$(call checks_spare_list.$(CHECKS_LAYOUT),$(1)) KNOWN=$(NO_LOAD_KNOWN) \
+	  $(checks_pin) laypnr -exit tests/no_load_check.tcl > $$($(1)_checks)/no_load.rpt 2>&1; \
+	  status=$$$$?; grep -v '^read\|^generated-by' $$($(1)_checks)/no_load.rpt; exit $$$$status
 endef
 
 $(foreach level,viq_tile viq_cluster,$(eval $(call checks_level,$(level))))
 $(foreach level,viq_tile viq_cluster,$(foreach mode,func shift,$(foreach corner,slow fast,\
   $(eval $(call checks_timing,$(level),$(mode),$(corner))))))
+
+# The no-load check on small DEFs: a clean one and one with two dangling cells, known or not,
+# and inputs that it must refuse (make no-load-cases)
+no_load_cases := tests/cases/no_load
+no_load_lefs := $(checks_platform)/lef/asap7_tech_1x_201209.lef $(checks_platform)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+.PHONY: no-load-cases
+no-load-cases: SHELL := /bin/bash
+no-load-cases:
+	@failed=0; \
+	run_case() { \
+	  output=$$(LAYOUT=$(no_load_cases)/$$1 LAYOUT_NAME=$$2 SPARE_LIST=$(no_load_cases)/$$3 KNOWN=$$4 \
+	    LEF_FILES="$(no_load_lefs)" laypnr -exit tests/no_load_check.tcl 2>&1); \
+	  status=$$?; \
+	  if [ $$status -eq $$5 ]; then echo "PASS $$1 $$2 $$3 $${4:-(no known list)}: exit $$status, $$(grep '^no-load\|^Error' <<<"$$output")"; \
+	  else echo "FAIL $$1 $$2 $$3 $${4:-(no known list)}: exit $$status, expected $$5"; sed 's/^/  /' <<<"$$output"; failed=1; fi; \
+	}; \
+	run_case clean.def case/clean spares.txt "" 0; \
+	run_case dangling.def case/dangling spares.txt "" 1; \
+	run_case dangling.def case/dangling spares.txt $(no_load_cases)/known.txt 0; \
+	run_case dangling.def case/other spares.txt $(no_load_cases)/known.txt 1; \
+	run_case clean.def case/stale spares.txt $(no_load_cases)/known.txt 1; \
+	run_case clean.def case/clean spares_short.txt "" 1; \
+	run_case clean.def case/clean spares_unparsed.txt "" 1; \
+	run_case dangling.def case/dangling spares.txt $(no_load_cases)/known_unparsed.txt 1; \
+	run_case dangling.def case/dangling spares.txt $(no_load_cases)/no_such_list.txt 1; \
+	run_case truncated.def case/clean spares.txt "" 1; \
+	run_case no_such.def case/clean spares.txt "" 1; \
+	run_case clean.def case/clean no_such_spares.txt "" 1; \
+	exit $$failed
 
 # Routed top against its ceiling of instances, the hardened tiles counted once each
 TOP_INSTANCE_LIMIT ?= 30000
@@ -145,7 +187,6 @@ instances-cluster: $(checks_cluster).odb
 # and the joined SPEF that flat timing reads.
 # Run alone or with -j 2 at CHECKS_THREADS=2 to stay on four cores.
 checks_corner_lib.typical := TT
-checks_pin := $(if $(CPUS),taskset -c $(CPUS))
 model_accuracy := $(call checks_dir,viq_cluster)/checks/model_accuracy
 model_accuracy_corners := slow typical fast
 model_accuracy_modes := func shift
