@@ -16,12 +16,15 @@ exit status 0 after 123 minutes on 15 cores, beside CI on five of them::
   SIGNOFF PASS viq_cluster_1ghz: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
   signoff: every step passed
 
-Release 1.3.1 changes the 1.0 GHz top's layout alone. Its scan enable tree's
-buffers are centred on their loads after timing-driven placement, and the
-limit repair on extracted wires buffers a net that its wire, not its driver,
-puts over the slew limit (``runs/speed_grade.rst``, *Scan enable slew*). The
-pending list is empty. The lock check is not applicable in a clone, which has
-no locked copy beside it to compare.
+Release 1.3.1 changes the 1.0 GHz top's layout alone. In release 1.3 that
+top's timing-driven placement had drawn the scan enable tree's upper buffers
+to the ends of their loads nearest the port, where they drove long wires from
+one end and broke the slew limit. The tree's buffers are now centred on their
+loads after timing-driven placement, and the limit repair on extracted wires
+buffers a net that its wire, not its driver, puts over the slew limit
+(``runs/speed_grade.rst``, *Scan enable slew*). The pending list
+(``tb/pending``) is empty. The lock check is not applicable in a clone, which
+has no locked copy beside it to compare.
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +124,16 @@ nothing else running.
 
 Release 1.3
 -----------
+
+Release 1.3 adds a 1.0 GHz grade of the same block. It is release 1.2's
+function, the frozen RTL with ``eco/scan_quiet/rtl.patch``, synthesized and
+laid out at 1.0 ns on the 0.8 GHz grade's outline, pins, grid and tile
+places, so that either grade drops into the same place
+(``doc/specification.rst``, *Speed grade at 1.0 GHz*). It needed no RTL
+change. One flow builds both grades, and ``GRADE`` picks the grade
+(``flow/grades/``). How the 1.0 GHz grade was closed, at 52% in the tile,
+with the scan ports budgeted from the top's paths and the top on the 0.8 GHz
+pin shapes, is recorded in ``runs/speed_grade.rst``.
 
 The figures of release 1.3 come from one ``make signoff CPUS=4-11`` from a
 clean clone of commit 17f0a8d, with ``build/`` an empty folder. It ended with
@@ -253,13 +266,27 @@ for byte, and ``tests/spare_check.py`` passes on this run's layout with it.
 The slew is on the pending list (``tb/pending``). A sign-off run of the
 electrical check alone on this run's layout, with that list, marks the six
 slew items open (``open: electrical``), so a whole run would read SIGNOFF
-OPEN. No clean run of 2195bb8 or later was made.
+OPEN. No clean run of 2195bb8 or later was made. Release 1.3.1 closes both
+the slew and the spare check.
 
 CI on a clean clone of 17f0a8d with an empty HOME passed (``ci: every step
 passed``) in 37.5 minutes on 7 cores beside this run.
 
 Release 1.2.1
 -------------
+
+Release 1.2.1 changes no function and no layout of release 1.2. It keeps the
+RTL and bench of release 1.1 in ``rtl/`` and ``tb/`` as the frozen design,
+and holds release 1.2's change apart in ``eco/scan_quiet/``: patches that
+make applies to a copy of the sources, and one layout script a level that
+runs on the frozen design's final database (``doc/specification.rst``,
+*Metal-only change of release 1.2*). No netlist is committed. The synthesis
+of the frozen RTL repeats the netlists that release 1.2 committed, and the
+frozen and ECO layouts equal release 1.2's, DEF for DEF
+(``runs/eco_quiet.rst``). Flat timing now joins the two parts of every net
+that crosses a tile's edge (``runs/flat_timing_stitch.rst``). That moved no
+flat figure, and the tile model's worst hold optimism fell from 7.5 to
+2.0 ps.
 
 Release 1.2.1 rests on one ``make signoff CPUS=0-7`` from a clean clone of
 commit 90d06d5, with ``build/`` an empty folder. It ended with exit status
@@ -346,6 +373,19 @@ and CI, which ran on its own clone.
 Release 1.2
 -----------
 
+Release 1.2 changes one function. While ``scan_en`` is 1, every
+``iss_valid``, every ``disp_ready`` bit and ``ring_out_valid`` are 0, so
+shifting chains offers no micro-op to the pipes, no acceptance to rename and
+no response to the ring master. With ``scan_en`` at 0 nothing changes
+(``doc/interface.rst``, *Scan*). The change is a metal-only ECO on the
+layouts of release 1.1 (``runs/eco_quiet.rst``). It rewires spare cells, one
+NOR2 in each tile and nine gates of two groups at the top, and sign-off's
+frozen check finds no cell added, removed, resized or moved, and 4 and 20
+nets routed again. The bench test ``+test=scan_quiet`` holds the three
+outputs to 0 during shift on the RTL and, in sign-off's gate-level runs, on
+the final netlists, where the chains really shift. It fails on the RTL of
+release 1.1. The gated outputs keep at least +250 ps of setup at SS.
+
 Release 1.2 rests on one ``make signoff CPUS=0-7`` from a clean clone of
 commit 418d7c2, with ``build/`` an empty folder. It ended with exit status
 0 after 98 minutes on 15 cores, with other runs on the cores
@@ -379,6 +419,13 @@ accuracy is in ``runs/model_accuracy.rst``, section *On the release 1.1 and
 Release 1.1
 -----------
 
+Release 1.1 adds spare cells to both levels, so that later fixes can be made
+in the metal layers alone (``doc/specification.rst``, *Spare cells*;
+``runs/spare_cells.rst``): 101 instances (8.7 um2) in each tile and 338
+(29.6 um2) in the top. It changes no function. The cluster's setup margin at
+SS fell from +80.9 to +55.1 ps, and the top holds 29,711 instances, 289 under
+its ceiling.
+
 Release 1.1 rests on one ``make signoff CPUS=0-7`` from a clean clone of
 commit baf461b, with ``build/`` an empty folder. It ended with exit status 0
 after 94 minutes on 15 cores::
@@ -401,9 +448,20 @@ eaf131c, with ``build/`` an empty folder::
   git clone REPOSITORY release && cd release
   make signoff CPUS=0-7
 
-It ended with exit status 0 after 93 minutes on 15 cores, with SIGNOFF PASS
-for both levels and every project check passing. The run of release 1.0 is
-described further below. What changed, and which run shows it:
+It rebuilt both levels from the RTL to GDS and ended with exit status 0
+after 93 minutes on 15 cores, with SIGNOFF PASS for both levels and every
+project check passing. The pending list, then ``signoff/pending``, was
+empty. The run of release 1.0 is described further below.
+
+Release 1.0.1 changes no function of release 1.0. It writes the tile's
+timing models with the derates that their setup and hold checks had left
+out, which had made them up to 41 ps optimistic (``runs/model_accuracy.rst``),
+so the cluster was laid out again. It also moves every change to the routed
+database into a stage of its own (the ``eco`` stage below, now called
+``repair``), keeps one copy of the specification, checks every document and
+holds the tile's utilization to half a point. Its RTL, and that of release
+1.1, is that of commit ac02d39, which ``rtl/`` still holds. What changed, and
+which run shows it:
 
 .. list-table::
    :header-rows: 1
