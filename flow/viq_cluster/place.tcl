@@ -179,6 +179,39 @@ foreach leaf $leaves {
   }
 }
 puts "scan enable loads moved to a nearer leaf: $moved"
+
+# Scan enable buffers left without loads
+# A leaf whose loads all moved drives nothing. It goes with its net, and so does
+# a buffer above it that is left with no leaf. Nothing changes where every leaf
+# kept a load.
+set removed 0
+foreach leaf $leaves {
+  set net [lindex $leaf 2]
+  while {[$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    if {![regexp {^scan_enable_\d+_} [$inst getName]]} {
+      break
+    }
+    set loads [$net getBTermCount]
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads > 0} {
+      break
+    }
+    set input [[$inst findITerm A] getNet]
+    foreach held [list $inst $net $input] {
+      $held setDoNotTouch 0
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    $input setDoNotTouch 1
+    incr removed
+    set net $input
+  }
+}
+puts "scan enable buffers removed without loads: $removed"
+
 if {$::env(SCAN_ENABLE_CENTRE) && $moved > 0} {
   puts "scan enable buffers centred on their loads again: [scan_enable_centre]"
 }
