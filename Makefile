@@ -5,7 +5,8 @@
 BUILD ?= build
 SIGNOFF_OUT ?= $(BUILD)/signoff
 ECO ?= scan_quiet
-export BUILD CPUS ECO
+RECOVERY ?= low_leakage
+export BUILD CPUS ECO RECOVERY
 
 level = $(MAKE) -f tools/flow.mk LEVEL=$(1)
 
@@ -33,20 +34,22 @@ views-tile:
 equiv-tile:
 	+$(call level,viq_tile) equiv
 
-# Lock, design and bench checks of both levels, the frozen design and its ECO, and the 1.0 GHz
-# grade, as on every landing
+# Lock, design and bench checks of both levels, the frozen design, its ECO, the ECO's leakage
+# recovery and the 1.0 GHz grade, as on every landing
 CONFIGS := viq_tile viq_cluster viq_tile_$(ECO) viq_cluster_$(ECO)
+RECOVERY_CONFIGS := viq_tile_$(RECOVERY) viq_cluster_$(RECOVERY)
 FAST_CONFIGS := viq_tile_1ghz viq_cluster_1ghz
 
 bench: eco-copy
 	status=0; \
-	for config in $(CONFIGS) $(FAST_CONFIGS); do \
+	for config in $(CONFIGS) $(RECOVERY_CONFIGS) $(FAST_CONFIGS); do \
 	  signoff run signoff/$$config.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$config.bench || status=1; \
 	done; \
 	exit $$status
 
 # Continuous integration: lock, design, bench, mutants and coverage of both levels and their ECO,
-# and lock, design and bench of the 1.0 GHz grade, whose sources are the ECO's patched files; the
+# lock and design of the ECO's leakage recovery, whose bench is the ECO's, and lock, design and
+# bench of the 1.0 GHz grade, whose sources are the ECO's patched files; the
 # tile of each grade through placement with its floorplan check and equivalence of the placed
 # netlist with the RTL, the 1.0 GHz tile's SLVT share against its plan, the early constraint
 # checks of both levels, and the documents
@@ -66,6 +69,9 @@ ci-function: eco-copy
 	done; \
 	for config in $(FAST_CONFIGS); do \
 	  signoff run signoff/$$config.toml --only lock,design,bench -j 8 --out $(CI_OUT)/$$config.function || status=1; \
+	done; \
+	for config in $(RECOVERY_CONFIGS); do \
+	  signoff run signoff/$$config.toml --only lock,design -j 8 --out $(CI_OUT)/$$config.function || status=1; \
 	done; \
 	exit $$status
 
@@ -93,14 +99,16 @@ docs:
 	$(DOC_PYTHON) tests/doc_check.py
 
 # Sign-off of both levels of both grades from a clean checkout. The 0.8 GHz grade: the frozen
-# design and its ECO to GDS, the sign-off command on all four, the project's own checks of both
-# sets of layouts, and the hand-off views and the tile model's accuracy on the released (ECO)
-# layouts. The 1.0 GHz grade: both levels to GDS, the sign-off command on both, the same checks,
-# views and model accuracy on its final layouts. Then the comparison of the two grades' abstracts
-# and the grade report. Every step runs; the target fails if any of them failed.
+# design, its ECO and the ECO's leakage recovery to GDS, the sign-off command on all six, the
+# project's own checks of the three sets of layouts, and the hand-off views and the tile model's
+# accuracy on the released (recovered) layouts. The 1.0 GHz grade: both levels to GDS, the
+# sign-off command on both, the same checks, views and model accuracy on its final layouts. Then
+# the comparison of the two grades' abstracts, the grade report and the leakage report. Every
+# step runs; the target fails if any of them failed.
 # signoff-800mhz and signoff-1ghz run one grade's steps alone.
 .PHONY: signoff signoff-800mhz signoff-1ghz layout-tile layout-cluster eco-tile eco-cluster
 .PHONY: layout-tile-1ghz layout-cluster-1ghz power-sources-check virus-ir-check release-views-build
+.PHONY: recovery-tile recovery-cluster leakage-report-build
 
 # Frozen design
 layout-tile:
@@ -116,6 +124,13 @@ eco-tile: layout-tile
 eco-cluster: eco-tile layout-cluster
 	+$(call level,viq_cluster) eco eco-gds eco-synth
 
+# Leakage recovery on the ECO's layouts, the 0.8 GHz grade's release
+recovery-tile: eco-tile
+	+$(call level,viq_tile) $(RECOVERY) $(RECOVERY)-gds $(RECOVERY)-views
+
+recovery-cluster: recovery-tile eco-cluster
+	+$(call level,viq_cluster) $(RECOVERY) $(RECOVERY)-gds
+
 # 1.0 GHz grade
 layout-tile-1ghz:
 	+$(call level,viq_tile) GRADE=1ghz final gds views
@@ -126,7 +141,7 @@ layout-cluster-1ghz: layout-tile-1ghz
 # The checks below read the layouts as built, and build nothing themselves.
 # The committed bump feed points, which both grades share, must be those of the layouts just
 # built; POWER_LAYOUTS names the cluster's layout folders under BUILD.
-POWER_LAYOUTS ?= viq_cluster/final viq_cluster/$(ECO)
+POWER_LAYOUTS ?= viq_cluster/final viq_cluster/$(ECO) viq_cluster/$(RECOVERY)
 power-sources-check: SHELL := /bin/bash
 power-sources-check:
 	for layout in $(POWER_LAYOUTS); do \
@@ -140,13 +155,13 @@ power-sources-check:
 # Drop of both levels together at 1.25 times the virus power, from the released layouts' runs;
 # VIRUS_IR_CONFIGS names the tile's and the cluster's configurations.
 VIRUS_IR_LIMIT_PCT ?= 3
-VIRUS_IR_CONFIGS ?= viq_tile_$(ECO) viq_cluster_$(ECO)
+VIRUS_IR_CONFIGS ?= viq_tile_$(RECOVERY) viq_cluster_$(RECOVERY)
 virus-ir-check:
 	python3 tests/virus_ir.py --limit $(VIRUS_IR_LIMIT_PCT) $(VIRUS_IR_CONFIGS:%=$(SIGNOFF_OUT)/%/report.json)
 
 # Hand-off views of the released layouts, and the tile model against flat timing on them;
-# RELEASE_LAYOUT is the ECO's folder at 0.8 GHz and final at 1.0 GHz (GRADE=1ghz).
-RELEASE_LAYOUT ?= $(ECO)
+# RELEASE_LAYOUT is the recovery's folder at 0.8 GHz and final at 1.0 GHz (GRADE=1ghz).
+RELEASE_LAYOUT ?= $(RECOVERY)
 release-views-build:
 	+$(MAKE) handoff-views-tile handoff-views-cluster HANDOFF_LAYOUT=$(RELEASE_LAYOUT)
 	+$(MAKE) -j2 model-accuracy CHECKS_LAYOUT=$(RELEASE_LAYOUT) CHECKS_THREADS=2
@@ -172,14 +187,37 @@ grade_report_dir := $(SIGNOFF_OUT)/grade_report
 grade-report-build:
 	+$(MAKE) GRADE=800mhz $(BUILD)/grades/800mhz/viq_tile/func.sdc $(BUILD)/grades/800mhz/viq_cluster/func.sdc
 	+$(MAKE) GRADE=1ghz $(BUILD)/grades/1ghz/viq_tile/func.sdc $(BUILD)/grades/1ghz/viq_cluster/func.sdc
-	$(call grade_report_run,viq_tile,800mhz,viq_tile/$(ECO))
+	$(call grade_report_run,viq_tile,800mhz,viq_tile/$(RECOVERY))
 	$(call grade_report_run,viq_tile,1ghz,viq_tile_1ghz/final)
-	$(call grade_report_run,viq_cluster,800mhz,viq_cluster/$(ECO))
+	$(call grade_report_run,viq_cluster,800mhz,viq_cluster/$(RECOVERY))
 	$(call grade_report_run,viq_cluster,1ghz,viq_cluster_1ghz/final)
-	$(call scan_tree_run,viq_tile,800mhz,viq_tile/$(ECO))
+	$(call scan_tree_run,viq_tile,800mhz,viq_tile/$(RECOVERY))
 	$(call scan_tree_run,viq_tile,1ghz,viq_tile_1ghz/final)
-	$(call scan_tree_run,viq_cluster,800mhz,viq_cluster/$(ECO))
+	$(call scan_tree_run,viq_cluster,800mhz,viq_cluster/$(RECOVERY))
 	$(call scan_tree_run,viq_cluster,1ghz,viq_cluster_1ghz/final)
+
+# Leakage by level, corner and flavour of both grades' released layouts and of the ECO's layouts
+# that the recovery starts from
+LEAKAGE_OUT := $(SIGNOFF_OUT)/leakage
+leakage_lib_dir := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+leakage_libs := $(foreach corner,SS TT FF,$(foreach vt,LVT RVT SLVT,\
+  $(foreach lib,SEQ_$(vt)_$(corner)_nldm_220123.lib INVBUF_$(vt)_$(corner)_nldm_220122.lib.gz \
+    SIMPLE_$(vt)_$(corner)_nldm_211120.lib.gz AO_$(vt)_$(corner)_nldm_211120.lib.gz OA_$(vt)_$(corner)_nldm_211120.lib.gz,\
+    --lib $(corner)=$(leakage_lib_dir)/asap7sc7p5t_$(lib))))
+leakage_physical := --physical 'FILLER*' --physical 'TAPCELL*' --physical 'DECAP*'
+# $(call leakage_run,NAME,TILE FOLDER,CLUSTER FOLDER)
+define leakage_run
+	python3 tests/leakage_report.py --name viq_tile --def $(BUILD)/$(2)/viq_tile.def $(leakage_libs) $(leakage_physical) \
+	  > $(LEAKAGE_OUT)/viq_tile_$(1).rpt
+	python3 tests/leakage_report.py --name viq_cluster --def $(BUILD)/$(3)/viq_cluster.def \
+	  --block viq_tile=$(BUILD)/$(2)/viq_tile.def $(leakage_libs) $(leakage_physical) > $(LEAKAGE_OUT)/viq_cluster_$(1).rpt
+	@grep '^total' $(LEAKAGE_OUT)/viq_cluster_$(1).rpt
+endef
+leakage-report-build:
+	@mkdir -p $(LEAKAGE_OUT)
+	$(call leakage_run,$(ECO),viq_tile/$(ECO),viq_cluster/$(ECO))
+	$(call leakage_run,$(RECOVERY),viq_tile/$(RECOVERY),viq_cluster/$(RECOVERY))
+	$(call leakage_run,1ghz,viq_tile_1ghz/final,viq_cluster_1ghz/final)
 
 # Each step of the sign-off run writes its log and exit status to SIGNOFF_STEPS; the steps run
 # three at a time, and the run fails afterwards if any step failed. The cluster's runs wait for
@@ -189,10 +227,11 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_STEPS := $(SIGNOFF_OUT)/steps
 signoff_steps_800mhz := signoff-viq_tile signoff-viq_tile_$(ECO) checks-final checks-$(ECO) \
   signoff-viq_cluster signoff-viq_cluster_$(ECO) floorplan-final floorplan-$(ECO) power-sources \
-  eco-paths release-views virus-ir
+  eco-paths signoff-viq_tile_$(RECOVERY) signoff-viq_cluster_$(RECOVERY) checks-$(RECOVERY) \
+  floorplan-$(RECOVERY) release-views virus-ir
 signoff_steps_1ghz := signoff-viq_tile_1ghz signoff-viq_cluster_1ghz checks-1ghz floorplan-1ghz \
   power-sources-1ghz release-views-1ghz virus-ir-1ghz
-signoff_steps_both := lef-compare grade-report
+signoff_steps_both := lef-compare grade-report leakage-report
 signoff_steps := $(signoff_steps_800mhz) $(signoff_steps_1ghz) $(signoff_steps_both)
 
 # $(call signoff_step,STEP,COMMAND)
@@ -203,25 +242,26 @@ define signoff_step
 endef
 
 .PHONY: signoff-steps-800mhz signoff-steps-1ghz signoff-steps $(signoff_steps)
-$(CONFIGS:%=signoff-%) $(FAST_CONFIGS:%=signoff-%):
+$(CONFIGS:%=signoff-%) $(RECOVERY_CONFIGS:%=signoff-%) $(FAST_CONFIGS:%=signoff-%):
 	$(call signoff_step,$@,signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(@:signoff-%=%))
 signoff-viq_cluster: signoff-viq_tile
 signoff-viq_cluster_$(ECO): signoff-viq_tile_$(ECO)
+signoff-viq_cluster_$(RECOVERY): signoff-viq_tile_$(RECOVERY)
 signoff-viq_cluster_1ghz: signoff-viq_tile_1ghz
-virus-ir: signoff-viq_tile_$(ECO) signoff-viq_cluster_$(ECO)
+virus-ir: signoff-viq_tile_$(RECOVERY) signoff-viq_cluster_$(RECOVERY)
 virus-ir-1ghz: signoff-viq_tile_1ghz signoff-viq_cluster_1ghz
 lef-compare: release-views release-views-1ghz
 grade-report: release-views release-views-1ghz
 # The views' model accuracy reads the joined parasitics that the checks of the same layouts write.
-release-views: checks-$(ECO)
+release-views: checks-$(RECOVERY)
 release-views-1ghz: checks-1ghz
 
 # A phony target takes no pattern rule, so each step is named.
-floorplan-final floorplan-$(ECO):
+floorplan-final floorplan-$(ECO) floorplan-$(RECOVERY):
 	$(call signoff_step,$@,TILE_DEF=$(BUILD)/viq_tile/$(@:floorplan-%=%)/viq_tile.def openroad -exit tests/floorplan_check.tcl \
 	  && python3 tests/cluster_floorplan_check.py --def $(BUILD)/viq_cluster/$(@:floorplan-%=%)/viq_cluster.def)
 
-checks-final checks-$(ECO):
+checks-final checks-$(ECO) checks-$(RECOVERY):
 	$(call signoff_step,$@,$(MAKE) checks CHECKS_LAYOUT=$(@:checks-%=%))
 
 eco-paths:
@@ -248,8 +288,8 @@ release-views-1ghz:
 	$(call signoff_step,$@,$(MAKE) release-views-build GRADE=1ghz RELEASE_LAYOUT=final)
 
 # Both grades
-lef-compare grade-report:
-	$(call signoff_step,$@,$(MAKE) $@-$(if $(filter grade-report,$@),build,check))
+lef-compare grade-report leakage-report:
+	$(call signoff_step,$@,$(MAKE) $@-$(if $(filter lef-compare,$@),check,build))
 
 signoff-steps-800mhz: $(signoff_steps_800mhz)
 signoff-steps-1ghz: $(signoff_steps_1ghz)
@@ -265,12 +305,12 @@ if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 echo "signoff: every step passed"
 endef
 
-signoff: eco-cluster layout-cluster-1ghz
+signoff: recovery-cluster layout-cluster-1ghz
 	rm -rf $(SIGNOFF_STEPS)
 	+$(MAKE) -j3 signoff-steps
 	$(call signoff_verdict,$(signoff_steps))
 
-signoff-800mhz: eco-cluster
+signoff-800mhz: recovery-cluster
 	rm -rf $(SIGNOFF_STEPS)
 	+$(MAKE) -j3 signoff-steps-800mhz
 	$(call signoff_verdict,$(signoff_steps_800mhz))
@@ -283,8 +323,8 @@ signoff-1ghz: layout-cluster-1ghz
 # Layout pictures of the released clusters of both grades, and of the places that the ECO rewired
 # on M2 to M4 in the tile and at the top
 .PHONY: picture
-picture: eco-cluster layout-cluster-1ghz
-	klayout -zz -rd gds=$(BUILD)/viq_cluster/$(ECO)/viq_cluster.gds -rd png=doc/images/viq_cluster.png \
+picture: recovery-cluster layout-cluster-1ghz
+	klayout -zz -rd gds=$(BUILD)/viq_cluster/$(RECOVERY)/viq_cluster.gds -rd png=doc/images/viq_cluster.png \
 	  -rd width=640 -r flow/lib/picture.py
 	klayout -zz -rd gds=$(BUILD)/viq_cluster_1ghz/final/viq_cluster.gds -rd png=doc/images/viq_cluster_1ghz.png \
 	  -rd width=640 -r flow/lib/picture.py
@@ -303,8 +343,8 @@ include tools/handoff.mk
 
 handoff: handoff-tile handoff-cluster
 
-handoff-tile: eco-tile
+handoff-tile: recovery-tile
 	+$(MAKE) handoff-views-tile
 
-handoff-cluster: eco-cluster handoff-tile
+handoff-cluster: recovery-cluster handoff-tile
 	+$(MAKE) handoff-views-cluster

@@ -9,7 +9,7 @@
 set platform_libs $::env(PLATFORM_DIR)/lib/NLDM
 proc corner_libs {corner} {
   set files {}
-  foreach vt {LVT SLVT} {
+  foreach vt {LVT SLVT RVT} {
     lappend files $::platform_libs/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
       $::platform_libs/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
       $::platform_libs/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \

@@ -1,8 +1,8 @@
 # Scan chains traced through the routed nets, from each scan input port to its scan output port
 
-# The one scan pin that a net reaches through buffers and inverters: a flop's SI,
-# a tile's scan input or a scan output port, as {kind object inverted}
-proc chain_next {net inverted} {
+# Scan pins that a net reaches through buffers and inverters: flops' SI, tiles' scan inputs and
+# scan output ports, each as {kind object inverted}
+proc scan_pins_reached {net inverted} {
   set found {}
   set nets [list [list $net $inverted]]
   while {[llength $nets]} {
@@ -35,6 +35,12 @@ proc chain_next {net inverted} {
       }
     }
   }
+  return $found
+}
+
+# The one scan pin that a net reaches, as {kind object inverted}
+proc chain_next {net inverted} {
+  set found [scan_pins_reached $net $inverted]
   if {[llength $found] != 1} {
     error "net [$net getName] reaches [llength $found] scan pins"
   }
