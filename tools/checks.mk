@@ -1,5 +1,6 @@
 # Checks of the routed layouts beside sign-off: scan shift, reset from X, flat timing, SLVT share,
-# spare cells. CHECKS_LAYOUT names the layouts: final (the frozen design) or the ECO's folder;
+# spare cells. CHECKS_LAYOUT names the layouts: final (the frozen design), the ECO's folder or the
+# leakage recovery's;
 # GRADE the speed grade (flow/grades/grade.mk, included ahead of this file). Each level's reports
 # go to BUILD/LEVEL<grade suffix>/CHECKS_LAYOUT/checks.
 
@@ -14,7 +15,10 @@ SLVT_LIMIT_PCT ?= 25
 
 checks_platform := $(FLOW_HOME)/platforms/asap7
 checks_lib_dir := $(checks_platform)/lib/NLDM
-checks_vt = $(shell sed -n 's/^export VT_FLAVORS = //p' flow/$(1)/config.mk)
+# The layouts of the leakage recovery hold RVT cells too, which the other layouts don't use.
+RECOVERY ?= low_leakage
+RECOVERY_EXTRA_FLAVORS ?= RVT
+checks_vt = $(shell sed -n 's/^export VT_FLAVORS = //p' flow/$(1)/config.mk) $(RECOVERY_EXTRA_FLAVORS)
 checks_libs = $(foreach vt,$(call checks_vt,$(1)),\
   $(checks_lib_dir)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib \
   $(checks_lib_dir)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
@@ -42,9 +46,11 @@ checks_stitch := $(call checks_dir,viq_cluster)/stitch
 checks_spefs.viq_cluster := $(checks_stitch)/viq_cluster.spef $(checks_stitch)/viq_tile.spef
 checks_tile_views.final := $(BUILD)/viq_tile$(GRADE_SUFFIX)/views
 checks_tile_views.$(ECO) := $(BUILD)/viq_tile/$(ECO)/views
+checks_tile_views.$(RECOVERY) := $(BUILD)/viq_tile/$(RECOVERY)/views
 checks_tile_views := $(checks_tile_views.$(CHECKS_LAYOUT))
 checks_spare_list.final = flow/$(1)/spares$(GRADE_SUFFIX).txt
 checks_spare_list.$(ECO) = eco/$(ECO)/$(1)_spares.txt
+checks_spare_list.$(RECOVERY) = eco/$(ECO)/$(1)_spares.txt
 NO_LOAD_KNOWN ?= tests/no_load_known.txt
 checks_pin := $(if $(CPUS),taskset -c $(CPUS))
 
@@ -270,7 +276,7 @@ define grade_report_run
 	@mkdir -p $(grade_report_dir)
 	LEVEL=$(1) LAYOUT=$(BUILD)/$(3)/$(1).odb SPEF=$(BUILD)/$(3)/$(1).spef \
 	  SDC_FILE=$(BUILD)/grades/$(2)/$(1)/func.sdc LIB_FILES="$(call checks_libs,$(1),SS)" \
-	  TILE_LIB=$(if $(filter viq_cluster,$(1)),$(BUILD)/$(if $(filter 1ghz,$(2)),viq_tile_1ghz/views,viq_tile/$(ECO)/views)/viq_tile_slow.lib) \
+	  TILE_LIB=$(if $(filter viq_cluster,$(1)),$(BUILD)/$(if $(filter 1ghz,$(2)),viq_tile_1ghz/views,viq_tile/$(RECOVERY)/views)/viq_tile_slow.lib) \
 	  PLATFORM_DIR=$(checks_platform) REPORT=$(grade_report_dir)/$(1)_$(2).rpt \
 	  laypnr -threads $(CHECKS_THREADS) -exit tests/grade_report.tcl > $(grade_report_dir)/$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(grade_report_dir)/$(1)_$(2).log; exit 1; }
@@ -282,7 +288,7 @@ endef
 define scan_tree_run
 	LAYOUT=$(BUILD)/$(3)/$(1).odb SPEF=$(BUILD)/$(3)/$(1).spef \
 	  SDC_FILE=$(BUILD)/grades/$(2)/$(1)/func.sdc LIB_FILES="$(call checks_libs,$(1),SS)" \
-	  TILE_LIB=$(if $(filter viq_cluster,$(1)),$(BUILD)/$(if $(filter 1ghz,$(2)),viq_tile_1ghz/views,viq_tile/$(ECO)/views)/viq_tile_slow.lib) \
+	  TILE_LIB=$(if $(filter viq_cluster,$(1)),$(BUILD)/$(if $(filter 1ghz,$(2)),viq_tile_1ghz/views,viq_tile/$(RECOVERY)/views)/viq_tile_slow.lib) \
 	  PLATFORM_DIR=$(checks_platform) SLEW_LIMIT_NS=$(SCAN_TREE_SLEW_LIMIT_NS) \
 	  REPORT=$(grade_report_dir)/scan_enable_$(1)_$(2).rpt \
 	  laypnr -threads $(CHECKS_THREADS) -exit tests/scan_enable_report.tcl > $(grade_report_dir)/scan_enable_$(1)_$(2).log 2>&1 \

@@ -53,6 +53,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 CPUS ?=
 EQCHECK_STAGE ?= place
 VIEWS_STAGE ?= final
+RECOVERY ?= low_leakage
+RECOVERY_EXTRA_FLAVORS ?= RVT
 include eco/eco.mk
 
 # The grade's settings come after the level's, which they may override.
@@ -68,16 +70,19 @@ BUILD_DIR := $(BUILD)/$(LEVEL)$(GRADE_SUFFIX)
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan place cts shift route repair final views equiv tile-views gds
 .PHONY: eco eco-gds eco-views eco-synth tile-eco-views
+.PHONY: $(RECOVERY) $(RECOVERY)-gds $(RECOVERY)-views tile-recovery-views
 
 # Platform
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 vt_tag = $(patsubst %VT,%,$(1))
-export SC_LEFS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+flavor_lefs = $(foreach vt,$(1),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+export SC_LEFS := $(call flavor_lefs,$(VT_FLAVORS))
 
 # Libraries of one corner (SS, FF, TT) in every flavor; the first sets the units
 lib_dir := $(PLATFORM_DIR)/lib/NLDM
-corner_libs = $(foreach vt,$(VT_FLAVORS),\
+corner_libs = $(call flavor_libs,$(1),$(VT_FLAVORS))
+flavor_libs = $(foreach vt,$(2),\
   $(lib_dir)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
   $(lib_dir)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(lib_dir)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -153,7 +158,8 @@ database.synth := $(SYNTH_NETLIST)
 $(foreach stage,$(STAGES),$(eval database.$(stage) := $(BUILD_DIR)/$(stage)/$(LEVEL).odb))
 
 # Scripts that a stage may source: the shared library and the level's own files beside the stages
-stage_scripts := $(foreach name,$(STAGES) views,flow/$(LEVEL)/$(name).tcl)
+# The recovery's scripts are inputs of its own stage alone.
+stage_scripts := $(foreach name,$(STAGES) views $(RECOVERY),flow/$(LEVEL)/$(name).tcl) flow/lib/$(RECOVERY).tcl
 helper_scripts := $(filter-out $(stage_scripts),$(wildcard flow/lib/*.tcl flow/$(LEVEL)/*.tcl))
 level_inputs.viq_tile :=
 level_inputs.viq_cluster := $(call view_files,$(FINAL_TILE_VIEWS))
@@ -202,6 +208,52 @@ $(eco_database): $(ECO_DIR)/inputs.md5
 	@test -f $(ECO_DIR)/$(LEVEL).def || { echo "$(ECO) wrote no $(LEVEL).def"; exit 1; }
 	$(call run,$(ECO_DIR)/shift.rpt,laypnr -threads $(THREADS) -exit flow/lib/shift_report.tcl)
 
+# Leakage recovery on the ECO's layout, in BUILD/LEVEL/RECOVERY/. The stage and every step that
+# reads its layouts take RVT besides the level's own flavors, which synthesis and the other
+# stages keep. The cluster's recovery times the tile by the views of the tile's recovered layout.
+RECOVERY_DIR := $(BUILD_DIR)/$(RECOVERY)
+RECOVERY_FLAVORS := $(VT_FLAVORS) $(RECOVERY_EXTRA_FLAVORS)
+RECOVERY_TILE_VIEWS := $(BUILD)/viq_tile/$(RECOVERY)/views
+LEAKAGE_TABLE := $(BUILD)/leakage/cells.txt
+leakage_flavors := LVT RVT SLVT
+recovery_database := $(RECOVERY_DIR)/$(LEVEL).odb
+recovery_inputs.viq_tile :=
+recovery_inputs.viq_cluster := $(call view_files,$(RECOVERY_TILE_VIEWS))
+recovery_depends.viq_tile :=
+recovery_depends.viq_cluster := tile-recovery-views
+recovery_tile_views.viq_tile :=
+recovery_tile_views.viq_cluster := $(RECOVERY_TILE_VIEWS)
+recovery_scripts := flow/$(LEVEL)/$(RECOVERY).tcl flow/lib/$(RECOVERY).tcl flow/handoff/chains.tcl flow/lib/extract.tcl
+recovery_spares := eco/$(ECO)/$(LEVEL)_spares.txt
+$(RECOVERY): $(recovery_database)
+
+# Leakage of every kit cell by corner, which orders the swaps
+$(LEAKAGE_TABLE): tests/leakage_report.py
+	@mkdir -p $(dir $@)
+	python3 tests/leakage_report.py --table $@ \
+	  $(foreach corner,SS TT FF,$(foreach lib,$(call flavor_libs,$(corner),$(leakage_flavors)),--lib $(corner)=$(lib)))
+
+$(RECOVERY_DIR)/inputs.md5: FORCE $(eco_database) $(recovery_depends.$(LEVEL)) $(SDC_FILES) $(LEAKAGE_TABLE) eco-grade
+	$(call stamp,$@,$(eco_database) $(ECO_DIR)/$(LEVEL).spef $(recovery_scripts) $(recovery_spares) $(SDC_FILES) $(CONFIG) $(LEAKAGE_TABLE) $(recovery_inputs.$(LEVEL)),$(shell laypnr --version) $(config_settings) $(RECOVERY_FLAVORS))
+
+$(recovery_database): export STAGE = $(RECOVERY)
+$(recovery_database): export STAGE_IN = $(ECO_DIR)
+$(recovery_database): export STAGE_OUT = $(RECOVERY_DIR)
+$(recovery_database): export TILE_VIEWS = $(recovery_tile_views.$(LEVEL))
+$(recovery_database): export SLOW_LIB_FILES = $(strip $(call flavor_libs,SS,$(RECOVERY_FLAVORS)))
+$(recovery_database): export TYPICAL_LIB_FILES = $(strip $(call flavor_libs,TT,$(RECOVERY_FLAVORS)))
+$(recovery_database): export FAST_LIB_FILES = $(strip $(call flavor_libs,FF,$(RECOVERY_FLAVORS)))
+$(recovery_database): export RECOVERY_LEFS = $(call flavor_lefs,$(RECOVERY_EXTRA_FLAVORS))
+$(recovery_database): export LEAKAGE_TABLE := $(LEAKAGE_TABLE)
+$(recovery_database): export SPARE_LIST = $(recovery_spares)
+$(recovery_database): $(RECOVERY_DIR)/inputs.md5
+	$(call run,$(RECOVERY_DIR)/$(LEVEL).log,laypnr -threads $(THREADS) -exit flow/$(LEVEL)/$(RECOVERY).tcl)
+	@test -f $(RECOVERY_DIR)/$(LEVEL).def || { echo "$(RECOVERY) wrote no $(LEVEL).def"; exit 1; }
+	@grep '^recovery: \(swapped\|own\)' $(RECOVERY_DIR)/$(LEVEL).log
+
+tile-recovery-views:
+	$(MAKE) -f tools/flow.mk LEVEL=viq_tile BUILD=$(BUILD) ECO=$(ECO) RECOVERY=$(RECOVERY) $(RECOVERY)-views
+
 # ECO targets belong to the 0.8 GHz grade, whose final layouts the ECO starts from.
 .PHONY: eco-grade
 eco-grade:
@@ -217,14 +269,14 @@ tile-eco-views:
 # Hand-off views, one session a corner, since a session with several corners gave the fast
 # view the slow clock-to-output. The slow session also writes the abstract. Views of a routed
 # layout read its extracted parasitics; those of a placed one estimate them.
-# $(call views_rule,FOLDER,DATABASE FOLDER)
+# $(call views_rule,FOLDER,DATABASE FOLDER,FLAVORS)
 define views_rule
 $(1)/inputs.md5: FORCE $(2)/$(LEVEL).odb $(SDC_FILE)
 	$$(call stamp,$$@,$(2)/$(LEVEL).odb flow/$(LEVEL)/views.tcl $(SDC_FILE) $(CONFIG),$$(shell laypnr --version) $$(config_settings))
 
-$(1)/$(LEVEL)_slow.lib: export LIB_FILES = $(SLOW_LIB_FILES)
-$(1)/$(LEVEL)_fast.lib: export LIB_FILES = $(FAST_LIB_FILES)
-$(1)/$(LEVEL)_typical.lib: export LIB_FILES = $(TYPICAL_LIB_FILES)
+$(1)/$(LEVEL)_slow.lib: export LIB_FILES = $(strip $(call flavor_libs,SS,$(3)))
+$(1)/$(LEVEL)_fast.lib: export LIB_FILES = $(strip $(call flavor_libs,FF,$(3)))
+$(1)/$(LEVEL)_typical.lib: export LIB_FILES = $(strip $(call flavor_libs,TT,$(3)))
 $(1)/$(LEVEL)_%.lib: export VIEW_CORNER = $$*
 $(1)/$(LEVEL)_%.lib: export STAGE_IN = $(2)
 $(1)/$(LEVEL)_%.lib: export STAGE_OUT = $(1)
@@ -237,8 +289,10 @@ endef
 
 views: $(BUILD_DIR)/views/$(LEVEL).lef $(VIEW_CORNERS:%=$(BUILD_DIR)/views/$(LEVEL)_%.lib)
 eco-views: $(ECO_DIR)/views/$(LEVEL).lef $(VIEW_CORNERS:%=$(ECO_DIR)/views/$(LEVEL)_%.lib)
-$(eval $(call views_rule,$(BUILD_DIR)/views,$(BUILD_DIR)/$(VIEWS_STAGE)))
-$(eval $(call views_rule,$(ECO_DIR)/views,$(ECO_DIR)))
+$(RECOVERY)-views: $(RECOVERY_DIR)/views/$(LEVEL).lef $(VIEW_CORNERS:%=$(RECOVERY_DIR)/views/$(LEVEL)_%.lib)
+$(eval $(call views_rule,$(RECOVERY_DIR)/views,$(RECOVERY_DIR),$(RECOVERY_FLAVORS)))
+$(eval $(call views_rule,$(BUILD_DIR)/views,$(BUILD_DIR)/$(VIEWS_STAGE),$(VT_FLAVORS)))
+$(eval $(call views_rule,$(ECO_DIR)/views,$(ECO_DIR),$(VT_FLAVORS)))
 
 # Equivalence of the last netlist with the RTL. eqcheck refuses paths through a link and inputs
 # in its working folder, so it runs in the real build folder with its inputs one folder below.
@@ -265,19 +319,21 @@ equiv: $(eqcheck_netlist) $(SYNTH_NETLIST)
 
 # GDS of a routed layout: the kit's cells, and at the cluster the tile's own GDS, streamed
 # with KLayout. The technology file lists its LEFs relative to the DEF's folder.
-# $(call gds_rule,FOLDER,TILE FOLDER)
+# $(call gds_rule,FOLDER,TILE FOLDER,TILE VIEWS,FLAVORS)
 define gds_rule
 $(1)/$(LEVEL).gds: $(1)/$(LEVEL).odb $(if $(filter viq_cluster,$(LEVEL)),$(2)/viq_tile.gds)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(1)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEFS) $(if $(filter viq_cluster,$(LEVEL)),$(3)/viq_tile.lef) \
+	  --output $(1)/klayout.lyt --lef-files $(TECH_LEF) $(call flavor_lefs,$(4)) $(if $(filter viq_cluster,$(LEVEL)),$(3)/viq_tile.lef) \
 	  --reference-dir $(1)
 	$$(call run,$(1)/gds.log,klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(1)/$(LEVEL).def \
-	  -rd in_files="$(gds_cells) $(if $(filter viq_cluster,$(LEVEL)),$(2)/viq_tile.gds)" -rd seal_file="" -rd out_file=$$@ \
+	  -rd in_files="$(call gds_cells,$(4)) $(if $(filter viq_cluster,$(LEVEL)),$(2)/viq_tile.gds)" -rd seal_file="" -rd out_file=$$@ \
 	  -rd tech_file=$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
 endef
-gds_cells := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+gds_cells = $(foreach vt,$(1),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
 gds: $(BUILD_DIR)/final/$(LEVEL).gds
 eco-gds: $(ECO_DIR)/$(LEVEL).gds
-$(eval $(call gds_rule,$(BUILD_DIR)/final,$(BUILD)/viq_tile$(GRADE_SUFFIX)/final,$(FINAL_TILE_VIEWS)))
-$(eval $(call gds_rule,$(ECO_DIR),$(BUILD)/viq_tile/$(ECO),$(ECO_TILE_VIEWS)))
+$(RECOVERY)-gds: $(RECOVERY_DIR)/$(LEVEL).gds
+$(eval $(call gds_rule,$(BUILD_DIR)/final,$(BUILD)/viq_tile$(GRADE_SUFFIX)/final,$(FINAL_TILE_VIEWS),$(VT_FLAVORS)))
+$(eval $(call gds_rule,$(ECO_DIR),$(BUILD)/viq_tile/$(ECO),$(ECO_TILE_VIEWS),$(VT_FLAVORS)))
+$(eval $(call gds_rule,$(RECOVERY_DIR),$(BUILD)/viq_tile/$(RECOVERY),$(RECOVERY_TILE_VIEWS),$(RECOVERY_FLAVORS)))

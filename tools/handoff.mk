@@ -1,6 +1,7 @@
 # Hand-off views of both levels, written from the released layouts into
-# $(BUILD)/handoff<grade suffix>/LEVEL/. HANDOFF_LAYOUT names them: the ECO's folder (the 0.8 GHz
-# grade's release), or final for the frozen design and for the 1.0 GHz grade (GRADE=1ghz).
+# $(BUILD)/handoff<grade suffix>/LEVEL/. HANDOFF_LAYOUT names them: the leakage recovery's folder
+# (the 0.8 GHz grade's release), the ECO's, or final for the frozen design and for the 1.0 GHz
+# grade (GRADE=1ghz).
 # Included by the root Makefile after tools/checks.mk, whose library lists it takes.
 #
 # Views of one level: handoff-views-tile, handoff-views-cluster (the layouts as they stand).
@@ -12,7 +13,7 @@ BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 HANDOFF ?= $(BUILD)/handoff$(GRADE_SUFFIX)
 HANDOFF_THREADS ?= 3
-HANDOFF_LAYOUT ?= $(ECO)
+HANDOFF_LAYOUT ?= $(RECOVERY)
 
 handoff_pin := $(if $(CPUS),taskset -c $(CPUS))
 
