@@ -58,6 +58,15 @@ puts "ports held 10 ps early for hold: [llength $early_ports]"
 set_input_delay {*}$core_outside -min -10 $early_ports
 
 repair_routed 0.0 3 $fill_cells
+
+# Limits left after the last round
+# The rounds stop at the third whatever it leaves. In the 1.0 GHz top of
+# commit b8e68b7 the third round still read 327.7 ps at rebuffer4250/A behind
+# a driver that the second round had upsized, and sign-off failed it, so the
+# rounds run once more while a slew or capacitance limit is broken.
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  repair_routed 0.0 3 $fill_cells
+}
 set_input_delay {*}$core_outside -min 0 $early_ports
 set_clock_uncertainty -hold 8 [get_pins -of_objects $port_registers -filter "name == CLK"]
 report_stage repair_hold
