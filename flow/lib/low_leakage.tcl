@@ -249,12 +249,43 @@ proc instance_slack {inst} {
   return $slack
 }
 
+# Timing of each port as the level above sees it through the views: the latest required time
+# at an input, and the latest arrival at an output, negated, in ps. Slack at the ports would
+# also move with the register clock pin that the port budgets count from. A port may lose half a
+# picosecond, well inside the model's accuracy, because nearby swaps move the clock pins of its
+# registers by a few hundredths each, and a tile's port the budget that the top leaves it.
+proc port_slacks {} {
+  set slacks {}
+  set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+  foreach port [get_ports *] {
+    if {[get_full_name $port] in $clock_ports} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      set value [get_property $port required_max]
+    } else {
+      set value [get_property $port arrival_max]
+      if {$value ne ""} {
+        set value [expr {-$value}]
+      }
+    }
+    if {$value ne "" && abs($value) < 1e6} {
+      dict set slacks [get_full_name $port] $value
+    }
+  }
+  return $slacks
+}
+
 # Every floor against the figures now
 proc floors_hold {} {
   set figures [timing_figures]
   dict for {key floor} $::floors {
     if {[dict get $figures $key] < $floor} {
-      dict incr ::misses $key
+      return 0
+    }
+  }
+  dict for {port slack} [port_slacks] {
+    if {[dict exists $::port_floors $port] && $slack < [dict get $::port_floors $port]} {
       return 0
     }
   }
@@ -272,7 +303,6 @@ proc slews_hold {names} {
       foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
         set slew [get_property $load slew_max]
         if {$slew ne "" && $slew > $::slew_floor} {
-          dict incr ::misses slew
           return 0
         }
       }
@@ -281,25 +311,117 @@ proc slews_hold {names} {
   return 1
 }
 
-# Swap a batch and keep it if the floors hold; otherwise halve it, down to single cells
+# Cells of a batch on the paths that now miss a floor: the worst paths of each scene under its
+# floor, the worst paths through each port under its own, and drivers of loads over the slew floor
+proc missing_cells {swapped} {
+  set names {}
+  set paths {}
+  dict for {key floor} $::floors {
+    lassign [split $key /] scene direction
+    set found [find_timing_paths -scenes $scene -path_delay $direction -group_path_count 100 \
+      -endpoint_path_count 1 -slack_max [expr {$floor - 1e-6}]]
+    if {[llength $found]} {
+      dict incr ::misses $key
+    }
+    lappend paths {*}$found
+  }
+  dict for {port slack} [port_slacks] {
+    if {![dict exists $::port_floors $port]} {
+      continue
+    }
+    set floor [dict get $::port_floors $port]
+    if {$slack < $floor} {
+      dict incr ::misses port
+      set side [expr {[get_property [get_ports $port] direction] eq "input" ? "-from" : "-to"}]
+      lappend paths {*}[find_timing_paths $side [get_ports $port] -path_delay max -group_path_count 1 \
+        -endpoint_path_count 1]
+    }
+  }
+  # Cells on the paths come first. A swapped cell also moves the paths whose nets it loads, since
+  # its pins' capacitance changes, and a swapped flop moves the clock of the registers on its clock
+  # net; those are undone only where no swapped cell lies on the paths themselves.
+  set on_path {}
+  set loading {}
+  set clocking {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set name [get_full_name [get_property $pin instance]]
+      if {[dict exists $swapped $name]} {
+        dict set on_path $name 1
+      }
+      foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+        set name [get_full_name [get_property $other instance]]
+        if {[dict exists $swapped $name]} {
+          dict set loading $name 1
+        }
+      }
+    }
+    foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
+      if {[get_property $end is_port]} {
+        continue
+      }
+      foreach clock_pin [get_pins -quiet -of_objects [get_property $end instance] -filter is_register_clock] {
+        foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock_pin]] {
+          set name [get_full_name [get_property $other instance]]
+          if {[dict exists $swapped $name]} {
+            dict set clocking $name 1
+          }
+        }
+      }
+    }
+  }
+  foreach tier [list $on_path $loading $clocking] {
+    if {[dict size $tier]} {
+      set names $tier
+      break
+    }
+  }
+  dict for {name swap} $swapped {
+    if {![slews_hold [list $name]]} {
+      dict incr ::misses slew
+      dict set names $name 1
+    }
+  }
+  return [dict keys $names]
+}
+
+# Swap a batch, then undo the swaps that lie on paths missing a floor until every floor holds.
+# Where a miss can't be traced to the batch, the batch is halved, down to single cells.
 proc try_swaps {swaps} {
   if {![llength $swaps]} {
     return {}
   }
+  set swapped {}
   foreach swap $swaps {
     lassign $swap name from to
     replace_cell [get_cells $name] $to
+    dict set swapped $name $swap
   }
-  if {[floors_hold] && [slews_hold [lmap swap $swaps {lindex $swap 0}]]} {
+  while {1} {
     incr ::tries
-    return $swaps
+    if {[floors_hold] && [slews_hold [dict keys $swapped]]} {
+      return [dict values $swapped]
+    }
+    set undo [missing_cells $swapped]
+    if {![llength $undo]} {
+      break
+    }
+    foreach name $undo {
+      lassign [dict get $swapped $name] name from to
+      replace_cell [get_cells $name] $from
+      dict unset swapped $name
+    }
   }
-  incr ::tries
-  foreach swap $swaps {
+  dict for {name swap} $swapped {
     lassign $swap name from to
     replace_cell [get_cells $name] $from
   }
-  if {[llength $swaps] == 1} {
+  set swaps [dict values $swapped]
+  if {[llength $swaps] <= 1} {
     return {}
   }
   set half [expr {[llength $swaps] / 2}]
@@ -307,11 +429,88 @@ proc try_swaps {swaps} {
 }
 
 # Floors from the layout as released: setup at most 5% of the period below its own figure,
-# hold in both modes at every corner at its own figure, slew at 0.29 ns or the layout's worst
+# hold in both modes at every corner at its own figure, setup through each port at its own
+# figure, slew at 0.29 ns or the layout's worst
 set period [expr {[get_property [get_clocks core_clk] period]}]
 set before [timing_figures]
+set port_floors [port_slacks]
+set port_tolerance 0.5
+
+# A tile's port may lose the setup slack that the top's paths through that pin keep over the
+# top's floor, less 5 ps, as the top's reference figures give it on the tile's ECO views.
+set allowances {}
+if {[info exists ::env(RECOVERY_BUDGET)] && $::env(RECOVERY_BUDGET) ne ""} {
+  set top_floor ""
+  set stream [open $::env(RECOVERY_BUDGET)]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^figure func_SS/max (\S+)$} $line -> value]} {
+      set top_floor [expr {min($value, 0.05 * [get_property [get_clocks core_clk] period])}]
+    } elseif {[regexp {^pin (\S+) (\S+)$} $line -> name slack]} {
+      dict set allowances $name $slack
+    }
+  }
+  close $stream
+  if {$top_floor eq "" || ![dict size $allowances]} {
+    error "recovery: $::env(RECOVERY_BUDGET) gives no top floor or no tile pins"
+  }
+  dict for {name slack} $allowances {
+    dict set allowances $name [expr {max(0.0, $slack - $top_floor - 5.0)}]
+  }
+  puts [format "recovery: top floor %.2f ps, tile pins' budgets from %.2f to %.2f ps" $top_floor \
+    [tcl::mathfunc::min {*}[dict values $allowances]] [tcl::mathfunc::max {*}[dict values $allowances]]]
+}
+dict for {port value} $port_floors {
+  set allowance [expr {[dict exists $allowances $port] ? [dict get $allowances $port] : 0.0}]
+  dict set port_floors $port [expr {$value - max($port_tolerance, $allowance)}]
+}
+
+# The reference figures are those of the layout as released. The top takes them from a session
+# on the ECO's tile views, which writes them and stops, so that the recovered tile can't lower them.
+if {[info exists ::env(RECOVERY_REFERENCE_OUT)]} {
+  set stream [open $::env(RECOVERY_REFERENCE_OUT) w]
+  puts $stream "# Reference slack in ps of $level before the recovery, by the recovery stage"
+  dict for {key value} $before {
+    puts $stream "figure $key $value"
+  }
+  dict for {port value} $port_floors {
+    puts $stream "port $port $value"
+  }
+  set pin_slacks {}
+  foreach block [get_cells -quiet -filter is_macro] {
+    foreach pin [get_pins -of_objects $block] {
+      set slack [get_property $pin slack_max]
+      set name [get_property $pin name]
+      if {$slack ne "" && abs($slack) < 1e6 && (![dict exists $pin_slacks $name] || $slack < [dict get $pin_slacks $name])} {
+        dict set pin_slacks $name $slack
+      }
+    }
+  }
+  dict for {name slack} $pin_slacks {
+    puts $stream "pin $name $slack"
+  }
+  close $stream
+  exit
+}
+set reference {}
+set port_floors {}
+set stream [open $::env(RECOVERY_REFERENCE)]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^figure (\S+) (\S+)$} $line -> key value]} {
+    dict set reference $key $value
+  } elseif {[regexp {^port (\S+) (\S+)$} $line -> port value]} {
+    dict set port_floors $port $value
+  } elseif {[regexp {^pin (\S+) (\S+)$} $line]} {
+    continue
+  } elseif {![string match #* $line]} {
+    error "recovery: $::env(RECOVERY_REFERENCE): line not understood: $line"
+  }
+}
+close $stream
+if {[dict size $reference] != [dict size $before]} {
+  error "recovery: $::env(RECOVERY_REFERENCE) holds [dict size $reference] figures, not [dict size $before]"
+}
 set floors {}
-dict for {key value} $before {
+dict for {key value} $reference {
   if {[string match */max $key]} {
     dict set floors $key [expr {min($value, 0.05 * $period)}]
   } else {
@@ -323,17 +522,43 @@ set slew_floor [expr {max(290.0, $slew_before)}]
 set clock_before [clock_figures]
 puts [format "recovery: period %.1f ps, worst slew %.1f ps, slew floor %.1f ps" $period $slew_before $slew_floor]
 dict for {key value} $floors {
-  puts [format "recovery: floor %-12s %9.2f ps (layout %9.2f)" $key $value [dict get $before $key]]
+  puts [format "recovery: floor %-12s %9.2f ps (reference %9.2f, this session %9.2f)" $key $value \
+    [dict get $reference $key] [dict get $before $key]]
 }
 
-# Candidates in order of leakage saved per picosecond of estimated delay added. A swap to RVT
-# slows a cell by about a quarter; one whose own slack can't carry that is not tried.
 set kept [kept_cells $::env(SPARE_LIST)]
+
+# The port budgets count from one register's clock pin near the mean arrival. The registers on
+# that pin's clock net keep their flavour, so that the point the budgets count from holds still.
+foreach clock [all_clocks] {
+  set reference [lsearch -inline -exact -index 0 [lmap {option value} [at_mean_arrival [get_full_name $clock]] {list $option $value}] -reference_pin]
+  if {$reference eq ""} {
+    continue
+  }
+  set net [get_nets -of_objects [lindex $reference 1]]
+  foreach pin [get_pins -of_objects $net] {
+    set inst [sta::sta_to_db_inst [get_property $pin instance]]
+    if {![dict exists $kept [$inst getName]]} {
+      dict set kept [$inst getName] clock_reference
+    }
+  }
+}
+
 set kept_count {}
 dict for {name reason} $kept {
   dict incr kept_count $reason
 }
 puts "recovery: kept [dict size $kept] cells ($kept_count)"
+set blocks [get_cells -quiet -filter is_macro]
+if {[llength $blocks]} {
+  set through [find_timing_paths -through [get_pins -of_objects $blocks] -scenes func_SS -path_delay max \
+    -group_path_count 1 -endpoint_path_count 1]
+  puts [format "recovery: worst setup slack at SS through the tiles' pins %.2f ps, floor %.2f ps" \
+    [get_property [lindex $through 0] slack] [dict get $floors func_SS/max]]
+}
+
+# Candidates in order of leakage saved per picosecond of estimated delay added. A swap to RVT
+# slows a cell by about a quarter; one whose own slack can't carry that is not tried.
 set slowdown 0.3
 set setup_floor [dict get $floors func_SS/max]
 set candidates {}
@@ -428,6 +653,19 @@ dict for {key floor} $floors {
     lappend failed $key
   }
 }
+set port_after [port_slacks]
+set port_worst {}
+dict for {port floor} $port_floors {
+  set change [expr {[dict get $port_after $port] - $floor}]
+  if {$port_worst eq "" || $change < [lindex $port_worst 1]} {
+    set port_worst [list $port $change]
+  }
+  if {$change < 0} {
+    lappend failed port_$port
+  }
+}
+puts [format "recovery: [dict size $port_floors] ports, least margin of required or arrival time over its floor %.2f ps at %s" \
+  [lindex $port_worst 1] [lindex $port_worst 0]]
 puts [format "recovery: worst slew before %.1f after %.1f floor %.1f ps" $slew_before $slew_after $slew_floor]
 if {$slew_after > $slew_floor} {
   lappend failed slew
