@@ -210,7 +210,9 @@ $(eco_database): $(ECO_DIR)/inputs.md5
 
 # Leakage recovery on the ECO's layout, in BUILD/LEVEL/RECOVERY/. The stage and every step that
 # reads its layouts take RVT besides the level's own flavors, which synthesis and the other
-# stages keep. The cluster's recovery times the tile by the views of the tile's recovered layout.
+# stages keep. The cluster's recovery times the tile by the views of the tile's recovered layout,
+# against floors from a first session on the views of the tile's ECO layout (reference.txt).
+# The tile's recovery reads the top's reference too, which gives each tile pin its budget.
 RECOVERY_DIR := $(BUILD_DIR)/$(RECOVERY)
 RECOVERY_FLAVORS := $(VT_FLAVORS) $(RECOVERY_EXTRA_FLAVORS)
 RECOVERY_TILE_VIEWS := $(BUILD)/viq_tile/$(RECOVERY)/views
@@ -233,21 +235,40 @@ $(LEAKAGE_TABLE): tests/leakage_report.py
 	python3 tests/leakage_report.py --table $@ \
 	  $(foreach corner,SS TT FF,$(foreach lib,$(call flavor_libs,$(corner),$(leakage_flavors)),--lib $(corner)=$(lib)))
 
-$(RECOVERY_DIR)/inputs.md5: FORCE $(eco_database) $(recovery_depends.$(LEVEL)) $(SDC_FILES) $(LEAKAGE_TABLE) eco-grade
-	$(call stamp,$@,$(eco_database) $(ECO_DIR)/$(LEVEL).spef $(recovery_scripts) $(recovery_spares) $(SDC_FILES) $(CONFIG) $(LEAKAGE_TABLE) $(recovery_inputs.$(LEVEL)),$(shell laypnr --version) $(config_settings) $(RECOVERY_FLAVORS))
+# Reference figures of the ECO's layout, the top's on the tile's ECO views
+recovery_env = STAGE=$(RECOVERY) STAGE_IN=$(ECO_DIR) STAGE_OUT=$(RECOVERY_DIR) \
+  SLOW_LIB_FILES="$(strip $(call flavor_libs,SS,$(RECOVERY_FLAVORS)))" \
+  TYPICAL_LIB_FILES="$(strip $(call flavor_libs,TT,$(RECOVERY_FLAVORS)))" \
+  FAST_LIB_FILES="$(strip $(call flavor_libs,FF,$(RECOVERY_FLAVORS)))" \
+  RECOVERY_LEFS="$(call flavor_lefs,$(RECOVERY_EXTRA_FLAVORS))" LEAKAGE_TABLE=$(LEAKAGE_TABLE) SPARE_LIST=$(recovery_spares)
+$(RECOVERY_DIR)/reference.md5: FORCE $(eco_database) $(eco_depends.$(LEVEL)) $(SDC_FILES) $(LEAKAGE_TABLE) eco-grade
+	$(call stamp,$@,$(eco_database) $(ECO_DIR)/$(LEVEL).spef $(recovery_scripts) $(recovery_spares) $(SDC_FILES) $(CONFIG) $(LEAKAGE_TABLE) $(eco_inputs.$(LEVEL)),$(shell laypnr --version) $(config_settings) $(RECOVERY_FLAVORS))
 
-$(recovery_database): export STAGE = $(RECOVERY)
-$(recovery_database): export STAGE_IN = $(ECO_DIR)
-$(recovery_database): export STAGE_OUT = $(RECOVERY_DIR)
-$(recovery_database): export TILE_VIEWS = $(recovery_tile_views.$(LEVEL))
-$(recovery_database): export SLOW_LIB_FILES = $(strip $(call flavor_libs,SS,$(RECOVERY_FLAVORS)))
-$(recovery_database): export TYPICAL_LIB_FILES = $(strip $(call flavor_libs,TT,$(RECOVERY_FLAVORS)))
-$(recovery_database): export FAST_LIB_FILES = $(strip $(call flavor_libs,FF,$(RECOVERY_FLAVORS)))
-$(recovery_database): export RECOVERY_LEFS = $(call flavor_lefs,$(RECOVERY_EXTRA_FLAVORS))
-$(recovery_database): export LEAKAGE_TABLE := $(LEAKAGE_TABLE)
-$(recovery_database): export SPARE_LIST = $(recovery_spares)
+$(RECOVERY_DIR)/reference.txt: $(RECOVERY_DIR)/reference.md5
+	$(call run,$(RECOVERY_DIR)/reference.log,env $(recovery_env) TILE_VIEWS=$(eco_tile_views.$(LEVEL)) \
+	  RECOVERY_REFERENCE_OUT=$@ laypnr -threads $(THREADS) -exit flow/$(LEVEL)/$(RECOVERY).tcl)
+
+.PHONY: $(RECOVERY)-reference
+$(RECOVERY)-reference: $(RECOVERY_DIR)/reference.txt
+
+# The tile's ports spend only the slack that the top's paths through the tiles' pins keep over
+# the top's floor, from the top's reference figures.
+top_reference := $(BUILD)/viq_cluster/$(RECOVERY)/reference.txt
+recovery_budget.viq_tile := $(top_reference)
+recovery_budget.viq_cluster :=
+.PHONY: top-recovery-reference
+top-recovery-reference:
+	$(MAKE) -f tools/flow.mk LEVEL=viq_cluster BUILD=$(BUILD) ECO=$(ECO) RECOVERY=$(RECOVERY) $(RECOVERY)-reference
+recovery_budget_depends.viq_tile := top-recovery-reference
+recovery_budget_depends.viq_cluster :=
+
+$(RECOVERY_DIR)/inputs.md5: FORCE $(RECOVERY_DIR)/reference.txt $(recovery_depends.$(LEVEL)) $(recovery_budget_depends.$(LEVEL))
+	$(call stamp,$@,$(RECOVERY_DIR)/reference.txt $(recovery_budget.$(LEVEL)) $(recovery_scripts) $(recovery_inputs.$(LEVEL)),$(shell laypnr --version) $(config_settings) $(RECOVERY_FLAVORS))
+
 $(recovery_database): $(RECOVERY_DIR)/inputs.md5
-	$(call run,$(RECOVERY_DIR)/$(LEVEL).log,laypnr -threads $(THREADS) -exit flow/$(LEVEL)/$(RECOVERY).tcl)
+	$(call run,$(RECOVERY_DIR)/$(LEVEL).log,env $(recovery_env) TILE_VIEWS=$(recovery_tile_views.$(LEVEL)) \
+	  RECOVERY_REFERENCE=$(RECOVERY_DIR)/reference.txt RECOVERY_BUDGET=$(recovery_budget.$(LEVEL)) \
+	  laypnr -threads $(THREADS) -exit flow/$(LEVEL)/$(RECOVERY).tcl)
 	@test -f $(RECOVERY_DIR)/$(LEVEL).def || { echo "$(RECOVERY) wrote no $(LEVEL).def"; exit 1; }
 	@grep '^recovery: \(swapped\|own\)' $(RECOVERY_DIR)/$(LEVEL).log
 
