@@ -52,14 +52,14 @@ bench: eco-copy
 # bench of the 1.0 GHz grade, whose sources are the ECO's patched files; the
 # tile of each grade through placement with its floorplan check and equivalence of the placed
 # netlist with the RTL, the 1.0 GHz tile's SLVT share against its plan, the early constraint
-# checks of both levels, and the documents
+# checks of both levels, the no-load check's cases, and the documents
 CI_OUT ?= $(BUILD)/ci
 export FLOW_HOME ?= /opt/orfs/flow
 SLVT_PLAN_PCT ?= 20
 
 .PHONY: ci ci-function ci-tile ci-tile-1ghz ci-early docs
 
-ci: ci-function ci-tile ci-tile-1ghz ci-early docs
+ci: ci-function ci-tile ci-tile-1ghz ci-early no-load-cases docs
 	@echo "ci: every step passed"
 
 ci-function: eco-copy
