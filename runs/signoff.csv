@@ -41,6 +41,28 @@ viq_cluster_1ghz,setup_slack_ns,0.019017
 viq_cluster_1ghz,synth_cells,19541
 viq_cluster_1ghz,timed_endpoints,28462
 viq_cluster_1ghz,wire_length_um,639289
+viq_cluster_low_leakage,bench_cross_tile_wakeup_cycles,3
+viq_cluster_low_leakage,bench_dispatch_to_issue_cycles,5
+viq_cluster_low_leakage,bench_group_drain_cycles,8
+viq_cluster_low_leakage,bench_scan_quiet_core_cycles,800
+viq_cluster_low_leakage,bench_scan_quiet_ring_cycles,100
+viq_cluster_low_leakage,bench_sustained_segments_per_cycle,8
+viq_cluster_low_leakage,bench_virus_end_ns,13273
+viq_cluster_low_leakage,bench_virus_start_ns,773
+viq_cluster_low_leakage,bench_wakeup_select_cycles,1
+viq_cluster_low_leakage,cell_area_um2,4145.84
+viq_cluster_low_leakage,core_area_um2,88687
+viq_cluster_low_leakage,die_area_um2,89604
+viq_cluster_low_leakage,excepted_endpoints,1210
+viq_cluster_low_leakage,exceptions,16
+viq_cluster_low_leakage,hold_slack_ns,0.007577
+viq_cluster_low_leakage,max_delays_ns,6.5
+viq_cluster_low_leakage,period_ns,1.25
+viq_cluster_low_leakage,power_mw,5.70244
+viq_cluster_low_leakage,setup_slack_ns,0.055672
+viq_cluster_low_leakage,synth_cells,19423
+viq_cluster_low_leakage,timed_endpoints,28462
+viq_cluster_low_leakage,wire_length_um,626932
 viq_cluster_scan_quiet,bench_cross_tile_wakeup_cycles,3
 viq_cluster_scan_quiet,bench_dispatch_to_issue_cycles,5
 viq_cluster_scan_quiet,bench_group_drain_cycles,8
@@ -103,6 +125,27 @@ viq_tile_1ghz,setup_slack_ns,0.024302
 viq_tile_1ghz,synth_cells,22280
 viq_tile_1ghz,timed_endpoints,13443
 viq_tile_1ghz,wire_length_um,214433
+viq_tile_low_leakage,bench_cross_tile_wakeup_cycles,3
+viq_tile_low_leakage,bench_dispatch_to_issue_cycles,5
+viq_tile_low_leakage,bench_group_drain_cycles,8
+viq_tile_low_leakage,bench_scan_quiet_core_cycles,800
+viq_tile_low_leakage,bench_scan_quiet_ring_cycles,100
+viq_tile_low_leakage,bench_sustained_segments_per_cycle,8
+viq_tile_low_leakage,bench_virus_end_ns,13273
+viq_tile_low_leakage,bench_virus_start_ns,773
+viq_tile_low_leakage,bench_wakeup_select_cycles,1
+viq_tile_low_leakage,cell_area_um2,3676.35
+viq_tile_low_leakage,core_area_um2,7078.18
+viq_tile_low_leakage,die_area_um2,7261.07
+viq_tile_low_leakage,excepted_endpoints,0
+viq_tile_low_leakage,exceptions,2
+viq_tile_low_leakage,hold_slack_ns,0.00571
+viq_tile_low_leakage,period_ns,1.25
+viq_tile_low_leakage,power_mw,3.44163
+viq_tile_low_leakage,setup_slack_ns,0.063063
+viq_tile_low_leakage,synth_cells,22085
+viq_tile_low_leakage,timed_endpoints,13443
+viq_tile_low_leakage,wire_length_um,201932
 viq_tile_scan_quiet,bench_cross_tile_wakeup_cycles,3
 viq_tile_scan_quiet,bench_dispatch_to_issue_cycles,5
 viq_tile_scan_quiet,bench_group_drain_cycles,8
