@@ -58,7 +58,7 @@ viq_cluster_low_leakage,exceptions,16
 viq_cluster_low_leakage,hold_slack_ns,0.007577
 viq_cluster_low_leakage,max_delays_ns,6.5
 viq_cluster_low_leakage,period_ns,1.25
-viq_cluster_low_leakage,power_mw,5.70244
+viq_cluster_low_leakage,power_mw,33.2355
 viq_cluster_low_leakage,setup_slack_ns,0.055672
 viq_cluster_low_leakage,synth_cells,19423
 viq_cluster_low_leakage,timed_endpoints,28462
