@@ -350,6 +350,9 @@ Records
   the faults of the top that the rebuilt layouts showed on the way.
 - ``flat_timing_stitch.rst``: the nets across the tiles' edges joined for
   flat timing, and flat timing and the model's accuracy before and after.
+- ``no_load_cells.rst``: the check for cells that drive no pin, what it found
+  on release 1.3.1, and the 1.0 GHz top without its empty scan enable
+  leaves.
 - ``speed_grade.rst``: the 1.0 GHz grade, from the trial at placement to the
   routed layouts, with the tile's area, the scan ports and the top's pins, and
   both grades by port group and kind.

@@ -100,6 +100,8 @@ worst slew at SS at that level's loads, with the margin to 0.32 ns. The
 1.0 GHz top centres the tree's buffers on their loads after timing-driven
 placement (``SCAN_ENABLE_CENTRE``); release 1.3's top, without it, had
 0.394 ns at the level-2 nets' far ends (``runs/speed_grade.rst``, *Scan
-enable slew*). In the 1.0 GHz top three leaves drive nothing, since every
-load they were planned for sat more than 40 um away after placement and moved
-to a nearer leaf. The tile trees are those of release 1.3.
+enable slew*). In the 1.0 GHz top of release 1.3.1 three leaves drive
+nothing, since every load they were planned for sat more than 40 um away
+after placement and moved to a nearer leaf. From commit b8e68b7 on, the
+placement removes such a leaf, which leaves that top with 391
+(``no_load_cells.rst``). The tile trees are those of release 1.3.
