@@ -9,7 +9,8 @@ list), tie, tap, fill and decap cells are set aside. A cell that
 its cause; any other such cell fails the check, and so does a listed cell that
 the layout no longer holds. The check runs on both levels of the layouts that
 ``make checks`` judges, so ``make signoff`` runs it on every layout in its
-``checks-final``, ``checks-scan_quiet`` and ``checks-1ghz`` steps.
+``checks-final``, ``checks-scan_quiet``, ``checks-low_leakage`` and
+``checks-1ghz`` steps.
 ``make no-load-cases`` runs it on the small DEFs of ``tests/cases/no_load/``:
 a clean one passes, and one with a buffer on a net without loads and an
 inverter with its output open fails unless both are listed.
@@ -17,7 +18,7 @@ inverter with its output open fails unless both are listed.
 Release 1.3.1
 -------------
 
-On the layouts of release 1.3.1 (``/var/cache/viq/rel131/build``):
+On the layouts of release 1.3.1's release run:
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +47,9 @@ ECO of release 1.2 put the spare NOR2 ``spare_valid_nor2`` in its place
 (``runs/eco_quiet.rst``). A metal-only change removes no cell, so the inverter
 keeps its place with its input on ``spare_valid_lo`` and its output open.
 ``tests/no_load_known.txt`` lists it for ``viq_tile/scan_quiet``, since the
-0.8 GHz layouts are released and are not laid out again.
+0.8 GHz layouts are released and are not laid out again, and for
+``viq_tile/low_leakage``, where the leakage recovery of release 1.4 swapped it
+to RVT like any other cell with slack.
 
 The 1.0 GHz top failed::
 
