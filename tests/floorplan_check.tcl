@@ -39,6 +39,8 @@ close $file
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+# The leakage recovery's layouts hold RVT cells too.
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_def $def_file
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -97,7 +99,7 @@ set stage [file tail [file dirname $def_file]]
 if {$stage eq "place"} {
   verdict utilization [expr {$utilization <= $target && $utilization >= $target - $placed_allowance}] \
     [format "%.2f%% placed, against %s%% less up to %.1f for the tree and hold buffers" $utilization $target $placed_allowance]
-} elseif {$stage in {repair final} || [file isdirectory eco/$stage]} {
+} elseif {$stage in {repair final low_leakage} || [file isdirectory eco/$stage]} {
   verdict utilization [expr {abs($utilization - $target) <= $utilization_tolerance}] \
     [format "%.2f%% routed, against %s%% +- %.1f" $utilization $target $utilization_tolerance]
 } else {
