@@ -225,3 +225,85 @@ the run that covers each row and what it gave in the release run of release
        both levels 10.43%, against 25%. The loop's 5,900 cells hold
        859 (15.1%) SLVT.
 
+
+Leakage recovery of the 0.8 GHz grade
+--------------------------------------
+
+A third round read the plan for the leakage recovery against the
+requirements, the locked limits, the kit's Liberty and the design as
+released. Its findings are numbered 15 to 19 there. The last column names the
+run that covers each row and what it gave in the release run of release 1.4
+(``runs/release.rst``, ``runs/leakage_recovery.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 29 28
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by, and result
+   * - 15
+     - Every library list of the flow comes from the flavours LVT and SLVT,
+       so an RVT cell would find no layout in the GDS merge and no model in
+       the project's checks. Adding RVT to a level's flavours would change
+       synthesis and repair of the frozen design and the 1.0 GHz grade.
+     - high
+     - The levels keep LVT and SLVT. The recovery stage, its GDS and views,
+       and the project's layout checks and hand-off views add RVT
+       (``RECOVERY_EXTRA_FLAVORS`` in ``tools/flow.mk`` and
+       ``tools/checks.mk``).
+     - The frozen and ECO DEFs of the 0.8 GHz grade and the 1.0 GHz
+       tile's equal release 1.3.1's checksums. On the recovered layouts
+       sign-off ``lvs`` passed at both levels, and so did the project's
+       scan shift (4 and 37 chains, RVT models added), flat timing and GDS
+       check. The floorplan check stopped on the first RVT cell in the
+       release run; with the RVT library added (3d9f473) it passed alone on
+       the run's layouts.
+   * - 16
+     - Hold was floored at FF alone, while sign-off times hold in both modes
+       at all three corners, and an RVT scan flop needs up to twice the hold
+       time of an LVT one at SS. A floor of unchanged insertion and skew
+       would reject every flop swap.
+     - high
+     - The stage times both modes at SS, TT and FF together and keeps a swap
+       only where hold at each stays at or above release 1.3.1's. Insertion
+       and skew may move by 1 ps. Cells at the ports and the ends of each
+       chain keep their flavour.
+     - Sign-off ``slack`` of both ``_low_leakage`` configurations, hold at
+       SS, TT and FF in both modes: tile +21.0, +11.7, +5.71 ps, top
+       +24.8, +17.2, +7.58 ps (release 1.3.1: +20.8, +11.6, +5.65 and
+       +22.4, +13.3, +5.22). Flat hold +21.1 ps at SS and +5.7 ps at FF,
+       insertion 576.1 ps and skew 68.3 ps as before.
+   * - 17
+     - The tile's model was already 1.97 ps optimistic on hold at
+       ``scan_out`` against the 2 ps that integrators keep, and a swap in a
+       port's cone changes the tile's side of each boundary net.
+     - high
+     - Port cells keep their flavour, and every port's required or arrival
+       time is a floor of the stage, within the budget that the top's paths
+       leave it.
+     - Model accuracy on the recovered views, worst optimism +1.42 ps on
+       setup (FF, ``scan_en``) and +1.98 ps on hold (FF, ``scan_out``),
+       against 2 ps.
+   * - 18
+     - The plan sent the recovered tile to extra DRC draws because each
+       flavour has its own implant layer.
+     - low
+     - RVT cells carry no threshold layer, and the deck's one threshold rule
+       forbids LVT, SLVT and SRAM layers overlapping, so no extra draw is
+       run.
+     - Sign-off ``drc`` of both ``_low_leakage`` configurations, default
+       draw (36 of the tile's 81 windows, 188 of the top's 936): no judged
+       marker.
+   * - 19
+     - The slew floor of 0.29 ns was set without the 0.8 GHz grade's worst
+       functional slew, which no record gave.
+     - low
+     - The floor is 0.29 ns or the released layout's own worst where that is
+       higher, measured first by the stage.
+     - The recovery stage's log: worst slew at SS 0.200 ns before and
+       0.242 ns after in the tile (floor 0.29 ns), 0.305 and 0.304 ns in
+       the top (floor its own 0.305 ns). Sign-off ``electrical`` passed at
+       both levels.

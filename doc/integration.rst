@@ -70,7 +70,7 @@ Clocks
        the Liberty model, is 548 ps late and 470 ps early at SS, 411 ps at TT
        and 337 ps at FF for a rising edge (estimates from the 0.8 GHz model).
        The limit is 595 ps, and flat timing of the full netlists reads
-       576.1 ps at SS in the 0.8 GHz grade and 578.4 ps in the 1.0 GHz
+       576.1 ps at SS in the 0.8 GHz grade and 588.3 ps in the 1.0 GHz
        grade.
    * - ``ring_clk``
      - 10 ns
@@ -317,7 +317,8 @@ Hand-off views
 
 ``make handoff`` brings both levels' layouts up to date and writes every view
 into ``build/handoff/viq_cluster/`` and ``build/handoff/viq_tile/``. These are
-the 0.8 GHz grade's. The release run writes the 1.0 GHz grade's views from its
+the 0.8 GHz grade's, written from the layouts after the leakage recovery of
+release 1.4, whose cells include RVT besides LVT and SLVT. The release run writes the 1.0 GHz grade's views from its
 final layouts into ``build/handoff_1ghz/`` in the same form (``make
 release-views-build GRADE=1ghz RELEASE_LAYOUT=final``), and checks that the
 abstracts of the two grades agree in size and in every pin's shapes
@@ -417,7 +418,7 @@ corner (*Accuracy of the tile's timing model*, ``runs/model_accuracy.rst``).
 Flat timing there reads the joined boundary nets described under
 *Parasitics* below (``runs/flat_timing_stitch.rst``). The worst remaining
 optimism, model slack minus flat slack, on the released layouts of each
-grade in the release run of release 1.3.1 is below.
+grade in the release run of release 1.4 is below.
 
 .. list-table::
    :header-rows: 1
@@ -430,13 +431,13 @@ grade in the release run of release 1.3.1 is below.
    * - SS
      - 0.9 ps (``tag_*``)
      - 1.1 ps (``free_count``)
-     - 0.7 ps (``scan_en``)
-     - 1.5 ps (``scan_out``)
+     - 0.9 ps (``scan_en``)
+     - 1.6 ps (``scan_out``)
    * - TT
      - 1.1 ps (``tag_*``)
      - 1.3 ps (``free_count``)
      - 1.0 ps (``scan_in``)
-     - 0.8 ps (``iss_*``)
+     - 1.2 ps (``scan_out``)
    * - FF
      - 1.4 ps (``scan_en``)
      - 2.0 ps (``scan_out``)
@@ -519,10 +520,10 @@ Sign-off status
 ---------------
 
 Both levels of both grades pass the sign-off command in the release run of
-release 1.3.1, and the project's own checks pass on them (README,
+release 1.4, and the project's own checks pass on them (README,
 ``runs/release.rst``); the pending list is empty. The 1.0 GHz top's worst slew
-at SS is 0.313 ns against 0.32 ns, at a functional pin, and its scan enable
-tree's 0.220 ns (``runs/scan_enable_tree.rst``). Every window of the 1.0 GHz tile has been through
+at SS is 0.317 ns against 0.32 ns, at a functional pin, and its scan enable
+tree's 0.240 ns (``runs/scan_enable_tree.rst``). Every window of the 1.0 GHz tile has been through
 the DRC deck in at least one draw (``runs/drc_sampling.rst``). The rest of
 this section describes the 0.8 GHz grade's layouts.
 

@@ -2042,6 +2042,53 @@ setup at SS and +4.6 ps of hold at FF at sign-off, and the slew limit of
 placement; without that, in release 1.3, the tree's level-1 inputs reached
 0.394 ns at SS (``runs/speed_grade.rst``, *Scan enable slew*).
 
+Leakage recovery of the 0.8 GHz grade
+-------------------------------------
+
+The 0.8 GHz grade's released layouts are the ECO's (``scan_quiet``) with
+cells swapped to a less leaky threshold flavour of the same footprint: LVT to
+RVT, and SLVT to RVT or LVT. No cell is added, removed or moved, no wire or
+via changes, and the function, ports, pins and clock tree are those of release
+1.2. At SS (0.63 V, 100 C) an RVT cell leaks about a seventh of its LVT twin
+and is about a quarter slower, so the swap spends setup slack for leakage.
+The stage that swaps, ``low_leakage``, keeps a swap only where every floor
+below still holds for the whole level, on the extracted wires of the routed
+layout, and runs on the tile first and then on the top with the recovered
+tile's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - floor, at every level and in flat timing
+     - value
+   * - setup at SS, both modes
+     - the lesser of release 1.3.1's figure and 62.5 ps (5% of the period)
+   * - hold, recovery and removal, both modes, SS, TT and FF
+     - at or above release 1.3.1's figures
+   * - slew at SS
+     - 0.29 ns, or the released layout's own worst where higher
+   * - insertion delay and skew
+     - within 1 ps of release 1.3.1
+   * - SLVT share
+     - not above release 1.3.1's
+   * - tile model against flat timing, setup and hold, every mode and corner
+     - at most 2 ps optimistic
+
+The clock tree and clock gates, the spare cells, ties, taps and fill, the
+cells on a net of a port or of a tile pin, and the first and last flop of each
+scan chain keep their flavour. An RVT scan flop needs up to twice the hold
+time of an LVT one at SS, and the ends launched from a port or from the other
+level have failed hold before, so the boundary stays as it was. The level's
+own flavour list stays LVT and SLVT, so synthesis and repair of every other
+layout are unchanged. The recovery stage and every step that reads its
+layouts read the RVT library as well.
+
+The targets are leakage at SS at least 50% below release 1.3.1's for the tile
+and for the cluster as a whole, and virus power not above release 1.3.1's.
+The 1.0 GHz grade is not recovered. ``runs/leakage_recovery.rst`` records the
+figures and the tries.
+
 Sizing with ENTRIES
 -------------------
 

@@ -285,6 +285,25 @@ The tile draws 3.60 mW and the top 34.63 mW with its eight tiles, against
 0.346% against 0.425% there; the cluster has been laid out again twice since
 (releases 1.0.1 and 1.1), and where its drop moved was not examined.
 
+Layouts of release 1.4
+----------------------
+
+Release 1.4 releases the 0.8 GHz grade's ECO layouts with their leakage
+recovered by threshold swaps (``runs/leakage_recovery.rst``), which add no
+cell and change no wire. In its release run::
+
+  # static drop in % of the supply: viq_tile_low_leakage and viq_cluster_low_leakage at virus power, and both at 1.25 times it
+  rail       tile      top      sum    x1.25    limit
+  VDD       0.106    0.339    0.445    0.557     3.00
+  VSS       0.114    0.336    0.450    0.562     3.00
+
+The tile draws 3.44 mW and the top 33.24 mW with its eight tiles, against
+3.60 and 34.63 mW before, since RVT cells leak less and their pins are a
+little lighter. Sign-off reads power at TT, where leakage is a small share.
+The 1.0 GHz top of that run, laid out again without its empty scan enable
+leaves, draws 43.84 mW and drops 0.441% on VDD and 0.444% on VSS, 0.711% and
+0.724% at 1.25 times with its tile.
+
 Speed grade at 1.0 GHz
 ----------------------
 

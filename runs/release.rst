@@ -1,6 +1,155 @@
 Release runs
 ============
 
+Release 1.4
+-----------
+
+The figures of release 1.4 come from one ``make signoff CPUS=0-9`` from a
+clean clone of commit 9aa9068, with ``build/`` an empty folder. It ran for 162
+minutes on 15 cores, beside CI on five of them and, for its first hour,
+another sign-off run. All eight configurations passed::
+
+  SIGNOFF PASS viq_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS viq_tile_scan_quiet: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS viq_tile_low_leakage: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS viq_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS viq_cluster_scan_quiet: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  SIGNOFF PASS viq_cluster_low_leakage: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  SIGNOFF PASS viq_tile_1ghz: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS viq_cluster_1ghz: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  signoff: failed: floorplan-low_leakage
+
+The run exited with status 2 because one project step failed: the floorplan
+check of the recovered layouts read only the LVT and SLVT cell libraries and
+stopped on the first RVT cell, and it knew no utilization target for a
+layout of that stage. Commit 3d9f473 adds the RVT library and treats the
+recovered layout as routed. That check alone was then run with commit
+3d9f473 on the run's layouts and passed (tile 52.39% against 52% +- 0.5,
+every channel and chain check). No whole run of 3d9f473 has been made.
+
+Release 1.4 recovers leakage of the 0.8 GHz grade. Its released layouts are
+the ECO's with cells swapped to RVT by the stage ``low_leakage``, 19,130 in
+the tile and 18,535 at the top, judged by ``viq_tile_low_leakage`` and
+``viq_cluster_low_leakage``. Their frozen check found no cell added, removed
+or moved and no net routed again, against the ECO's DEFs, and the swaps are
+its ``cells_resized``. Leakage at SS fell by 51.0% in the tile and by 51.8%
+over the cluster (``runs/leakage_recovery.rst``). The 1.0 GHz top was laid
+out again without the three scan enable leaves that drove nothing
+(``runs/no_load_cells.rst``). The pending list (``tb/pending``) is empty, and
+the lock check is not applicable in a clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup at SS
+     - hold at FF
+     - virus power
+     - IR drop VDD, VSS
+   * - ``viq_tile``, ``viq_tile_scan_quiet``
+     - +110.6 ps
+     - +5.65 ps
+     - 3.596 mW
+     - 0.107%, 0.114%
+   * - ``viq_tile_low_leakage``
+     - +63.1 ps
+     - +5.71 ps
+     - 3.442 mW
+     - 0.106%, 0.114%
+   * - ``viq_cluster``
+     - +55.1 ps
+     - +5.17 ps
+     - 34.62 mW
+     - 0.345%, 0.351%
+   * - ``viq_cluster_scan_quiet``
+     - +55.3 ps
+     - +5.22 ps
+     - 34.63 mW
+     - 0.346%, 0.351%
+   * - ``viq_cluster_low_leakage``
+     - +55.7 ps
+     - +7.58 ps
+     - 33.24 mW
+     - 0.339%, 0.336%
+   * - ``viq_tile_1ghz``
+     - +24.3 ps
+     - +6.03 ps
+     - 4.565 mW
+     - 0.128%, 0.135%
+   * - ``viq_cluster_1ghz``
+     - +9.0 ps
+     - +5.58 ps
+     - 43.84 mW
+     - 0.441%, 0.444%
+
+Every run matched the figures of ``runs/signoff.csv`` (the record check). The
+rows of the two recovered configurations were recorded from a development
+build of commits 5db0af8 and 9aa9068, whose layouts equal the run's; the
+1.0 GHz top's new figures lie within 2% of its release 1.3.1 rows.
+
+Leakage at SS from the run's leakage step: tile 436.5 to 213.7 uW (51.0%
+less), top 492.5 to 211.0 uW, cluster with eight tiles 3,984.5 to 1,920.5 uW
+(51.8% less); at TT the cluster went from 450.2 to 225.0 uW. The recovered
+layouts' hold at SS and TT is +21.0 and +11.7 ps in the tile and +24.8 and
++17.2 ps at the top, clock latency and skew at SS 146.9 and 23.5 ps in the
+tile and 515.6 and 45.5 ps at the top (release 1.3.1: 147.1 and 23.7, 515.8
+and 45.3). The figures against every floor are in
+``runs/leakage_recovery.rst``.
+
+Checksums of release 1.4's DEFs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen and ECO DEFs of the 0.8 GHz grade and the 1.0 GHz tile's equal
+release 1.3.1's byte for byte (md5 ``34d90fa6``, ``28c129e2``, ``8fb0be2d``,
+``6724e9e1``, ``5e80e951``; in full under release 1.3). The new ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - DEF
+     - md5
+     - sha256
+   * - ``build/viq_tile/low_leakage/viq_tile.def``
+     - ``3edf1f9847d665b82f962a90c19de487``
+     - ``52c13c5a6e4357b780c8dee598bffd7a6ad304d131adbb2a011c98bad013903d``
+   * - ``build/viq_cluster/low_leakage/viq_cluster.def``
+     - ``bf30a1eae7378ec1a2e627e7b95eda36``
+     - ``bfc92938862fe7acd90e6acb8f570538958b6d1facf7a8f80226ed3b2d21feec``
+   * - ``build/viq_cluster_1ghz/final/viq_cluster.def`` (1.0 GHz cluster)
+     - ``6596ba2df4d563eabd809fbff8a66b74``
+     - ``62af8c80d07f7e6562812c2abaf5f0062ba8f975cf4ba8dfe258c00f01534c3f``
+
+The project's other steps all passed. On the recovered layouts:
+
+- scan shift through 4 and 37 chains with the RVT cell models, reset from X,
+  the spare check against the ECO's lists (101 and 338 cells in place), the
+  check for cells without loads (the ECO's open inverter ``_22145_`` known,
+  nothing else), SLVT 0.83% in the tile, 0.61% in the top and 0.81% over both
+  levels, and 29,711 top instances;
+- flat timing with the boundary nets joined: insertion 576.1 ps and skew
+  68.3 ps at SS, setup +55.7 ps at SS, hold +21.1 ps at SS and +5.7 ps at FF
+  (release 1.3.1: 576.1, 68.3, +55.3, +20.9 and +5.2);
+- the hand-off views from the recovered layouts and the tile model's accuracy
+  on them: worst optimism +0.89, +1.12 and +1.42 ps on setup and +1.12,
+  +1.32 and +1.98 ps on hold at SS, TT and FF;
+- the combined drop at 1.25 times the virus power: 0.557% VDD and 0.562% VSS
+  against 3%.
+
+On the 1.0 GHz layouts: the check for cells without loads passed on both
+levels, the top's spare check on the list written again from its layout (338
+cells in place), 29,279 top instances (245,079 in all), SLVT 10.42% over both
+levels, flat insertion 588.3 ps and skew 77.0 ps at SS, flat setup +9.0 ps at
+SS and hold +6.4 ps at FF, model optimism at most +1.31 ps on setup and
++1.57 ps on hold, and a combined drop at 1.25 times virus power of 0.711% and
+0.724%. The scan enable tree's worst slew at SS is 0.240 ns. Both grades'
+abstracts compared equal, tile and cluster. The recovered abstracts were
+also compared by hand with release 1.3.1's hand-off LEFs from its release
+run (``tests/lef_compare.py``): equal in size, pins and pin shapes, with only
+the obstructions on the RVT implant layers new.
+
+CI on a clean clone of 9aa9068 with an empty HOME passed (``ci: every step
+passed``) in 57.1 minutes on five cores beside this run.
+
 Release 1.3.1
 -------------
 
