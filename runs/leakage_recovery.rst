@@ -224,8 +224,9 @@ tile, by the top's timing on the tile's new views.
        times became the floors, within 0.5 ps.
    * - ports allowed 10 ps, no cells kept for them
      - 46.0%
-     - Floors held. The top's paths through the tile pins had more slack
-       than 10 ps over its floor at most pins, and less at two.
+     - Floors held. A flat 10 ps is more than the top leaves two pins
+       (``scan_in[2]`` 7.5 ps and ``iss_credit`` 9.7 ps, after a 5 ps
+       margin) and far less than it leaves most.
    * - each tile pin's budget from the top's reference
      - 42.7%
      - Floors held, but each miss undid every swap on the 20 worst paths of
