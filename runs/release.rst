@@ -148,7 +148,9 @@ run (``tests/lef_compare.py``): equal in size, pins and pin shapes, with only
 the obstructions on the RVT implant layers new.
 
 CI on a clean clone of 9aa9068 with an empty HOME passed (``ci: every step
-passed``) in 57.1 minutes on five cores beside this run.
+passed``) in 57.1 minutes on five cores beside this run, and on one of
+3d9f473, whose later commits change documents only, in 23.4 minutes on 14
+cores with nothing else running.
 
 Release 1.3.1
 -------------
