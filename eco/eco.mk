@@ -1,11 +1,12 @@
 # ECOs on the frozen design. Each folder under eco/ holds one change: patches to the RTL and
 # bench, a design file that names the patched copy, and a script for each level's layout.
-# make applies the patches to a copy of rtl/, tb/ and model/ in $(BUILD)/eco/NAME/.
+# make applies the patches to a copy of rtl/, tb/ and model/ in $(BUILD)/eco/NAME/, and then
+# the bench patches of bench/, which add tests of later releases to the locked bench.
 
 BUILD ?= build
 ECO ?= scan_quiet
 ECO_COPY := $(BUILD)/eco/$(ECO)
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch)) $(sort $(wildcard bench/*.patch))
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv))
 
 .PHONY: eco-copy FORCE

@@ -95,11 +95,14 @@ module viq_cluster
   );
 
   // West end reset stage, released on the same edge as the tiles' reset registers in the
-  // columns. It is a plain register on the synchronizer output, so it follows the assertion
-  // one edge later, while the ports below close at once on the synchronizer output itself.
+  // columns and cleared at once by the synchronizer output, as they are
+  logic core_release_n;
+
   always_ff @(posedge core_clk) begin
-    core_reset_n <= core_reset_sync_n;
+    core_release_n <= core_reset_sync_n;
   end
+
+  assign core_reset_n = core_release_n && core_reset_sync_n;
 
   // Wakeup tags and flush
   viq_wakeup_dist u_wakeup (
@@ -161,7 +164,7 @@ module viq_cluster
 
   // The ring node's core side stops taking transfers as soon as a core reset starts, like the
   // ports, so that a push or fetch that the reset cuts off is started again after it.
-  assign ring_core_reset_n = core_reset_n && core_reset_sync_n;
+  assign ring_core_reset_n = core_reset_n;
 
   // Register ring node
   viq_ring u_ring (
@@ -182,8 +185,7 @@ module viq_cluster
     .cfg_load       (cfg_load)
   );
 
-  // Issue valid. The tiles take their reset at a later edge, so the synchronizer output
-  // closes the links at once when a core reset starts.
+  // Issue valid, closed at once when a core reset starts, as the tiles' resets are
   assign iss_valid = tile_iss_valid & {TILES{core_reset_sync_n}};
 
   // Tiles: the south row west to east, then the north row

@@ -70,6 +70,7 @@ module viq_ring
   logic readback;
   logic channel_free;
   logic channel_done;
+  logic exchange;
   logic serve;
   logic start_readback;
   logic start_write;
@@ -129,16 +130,19 @@ module viq_ring
 
   // Sequencing. The channel is free once the core side has dropped its acknowledge. The
   // readback owed after a ring reset goes first and requests wait for it, so a write made
-  // meanwhile lands on top of the fields read back and is pushed after them.
+  // meanwhile lands on top of the fields read back and is pushed after them. A request that
+  // needs no exchange waits for the readback alone, not for a free channel, so that a push
+  // that a core reset holds back does not hold it.
   assign channel_free = !xfer_req && !ack_seen;
   assign channel_done = xfer_req && ack_seen;
+  assign exchange = (req_command == CMD_WRITE && config_addr) || (req_command == CMD_READ && status_addr);
   assign serve = busy && channel_free && !readback;
   assign start_readback = channel_free && readback;
   assign start_write = serve && req_command == CMD_WRITE && config_addr;
   assign start_status = serve && req_command == CMD_READ && status_addr;
   assign start_refresh = channel_free && !readback && !busy && need_seen;
   assign start = start_readback || start_write || start_status || start_refresh;
-  assign answer_now = serve && !start_write && !start_status;
+  assign answer_now = busy && !readback && !exchange;
   assign answer_done = channel_done && xfer_request;
   assign readback_done = channel_done && !xfer_request && !xfer_push;
 

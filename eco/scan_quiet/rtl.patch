@@ -34,7 +34,7 @@
    logic [TILES-1:0][COUNT_BITS-1:0] occupancy;
  
    logic [TILES-1:0] cfg_enable;
-@@ -137,7 +139,7 @@
+@@ -140,7 +142,7 @@
      .scan_en      (scan_en),
      .disp_valid   (disp_valid),
      .disp_uop     (disp_uop),
@@ -43,7 +43,7 @@
      .cfg_enable   (cfg_enable),
      .cfg_limit    (cfg_limit),
      .cfg_ready    (cfg_ready),
-@@ -169,7 +171,7 @@
+@@ -172,7 +174,7 @@
      .ring_reset_n   (ring_reset_n),
      .ring_in_valid  (ring_in_valid),
      .ring_in_data   (ring_in_data),
@@ -52,7 +52,7 @@
      .ring_out_data  (ring_out_data),
      .core_clk       (core_clk),
      .rst_n          (ring_core_reset_n),
-@@ -182,6 +184,10 @@
+@@ -185,6 +187,10 @@
      .cfg_load       (cfg_load)
    );
  
@@ -60,6 +60,6 @@
 +  assign disp_ready = dispatch_ready & {SLOTS{~scan_en}};
 +  assign ring_out_valid = ring_valid & ~scan_en;
 +
-   // Issue valid. The tiles take their reset at a later edge, so the synchronizer output
-   // closes the links at once when a core reset starts.
+   // Issue valid, closed at once when a core reset starts, as the tiles' resets are
    assign iss_valid = tile_iss_valid & {TILES{core_reset_sync_n}};
+ 
