@@ -111,7 +111,8 @@ Micro-op
 
 A micro-op names an aligned block of ``2**lmul`` registers for its largest
 operand and walks through it one segment at a time, ``2**lmul`` segments in
-all. Each operand has its own block size, at most ``lmul``.
+all. Each operand has its own block size, at most ``lmul``. The micro-op is
+148 bits, and the table lists its fields from the most significant down.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +144,7 @@ all. Each operand has its own block size, at most ``lmul``.
    * - ``vs1``, ``vs2``, ``vs3``
      - 7 each
      - base register of each source block, aligned to its size
-   * - ``vs1_size`` ... ``vd_size``
+   * - ``vs1_size``, ``vs2_size``, ``vs3_size``, ``vd_size``
      - 2 each
      - log2 of each block's register count
    * - ``vm``
@@ -163,7 +164,10 @@ all. Each operand has its own block size, at most ``lmul``.
      - scalar operand, carried
    * - ``rob``
      - 9
-     - ROB tag, a wrap bit over an 8-bit index
+     - ROB tag, a wrap bit over an 8-bit index. Age is exact only within one
+       lap of the index, so every micro-op held in the cluster and every
+       ``flush_rob`` must lie within 255 places of each other in program
+       order, as they do with a ROB of at most 256 entries.
 
 In segment ``s`` an operand of base ``b`` and size ``z`` uses register
 ``b | (s >> (lmul - z))``. For example ``vwadd.vv`` at ``lmul`` 2 with
@@ -180,12 +184,59 @@ stops the queue.
 Issue payload
 -------------
 
-Each issued segment carries ``op``, ``sew``, ``lmul``, ``vl``, the segment
-number ``seg``, ``last`` (the final segment), ``vd_done`` (the segment
-completes its destination register), ``src_en``, the registers ``vs1``,
-``vs2``, ``vs3`` and ``vd`` of that segment, ``vm``, ``vmask``, ``vd_en``,
-``scalar`` and ``rob``. Registers of disabled operands are still computed from
-their fields.
+Each issued segment carries a payload of 143 bits. The table lists its fields
+from the most significant down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - ``op``
+     - 12
+     - operation
+   * - ``sew``
+     - 2
+     - element width
+   * - ``lmul``
+     - 2
+     - log2 of the segment count
+   * - ``vl``
+     - 9
+     - vector length
+   * - ``seg``
+     - 3
+     - segment number
+   * - ``last``
+     - 1
+     - the final segment of the micro-op
+   * - ``vd_done``
+     - 1
+     - the segment completes its destination register
+   * - ``src_en``
+     - 3
+     - bit 0 enables ``vs1``, bit 1 ``vs2``, bit 2 ``vs3``
+   * - ``vs1``, ``vs2``, ``vs3``, ``vd``
+     - 7 each
+     - register of each block in this segment
+   * - ``vm``
+     - 1
+     - 1 when unmasked, 0 when ``vmask`` is read
+   * - ``vmask``
+     - 7
+     - mask register
+   * - ``vd_en``
+     - 1
+     - the micro-op writes ``vd``
+   * - ``scalar``
+     - 64
+     - scalar operand
+   * - ``rob``
+     - 9
+     - ROB tag
+
+Registers of disabled operands are still computed from their fields.
 
 Dispatch
 --------
@@ -299,9 +350,10 @@ Register ring
 -------------
 
 The ring carries one request at a time. A request is one ``ring_clk`` cycle
-with ``ring_in_valid`` at 1; the master sends the next request only after the
-response to the previous one. A request that arrives before that response is
-dropped without a response.
+with ``ring_in_valid`` at 1, and a response is one cycle with
+``ring_out_valid`` at 1. The master may send the next request from the cycle
+in which the response to the previous one is on ``ring_out_*``. A request
+that arrives before that cycle is dropped without a response.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +369,7 @@ dropped without a response.
      - the request's address
    * - 31:0
      - write data
-     - read data; for a write, the value written
+     - read data, or the write's data as sent
 
 .. list-table::
    :header-rows: 1
@@ -359,10 +411,12 @@ dropped without a response.
      - read
 
 Other addresses read as 0 and ignore writes; both are answered. Unused bits
-read as 0. Occupancy counts the entries that a tile holds or that dispatch
-has steered to it and not yet written. A freed entry is still counted for up
-to three cycles after its last segment issues, because the tile reports frees
-through registers.
+read as 0, but the response to a write returns all 32 data bits of the
+request. For example, 0xFFFFFF00 written to ``TILE_ENABLE`` is answered with
+0xFFFFFF00 and then reads back as 0x00. Occupancy counts the entries that a
+tile holds or that dispatch has steered to it and not yet written. A freed
+entry is still counted for up to three cycles after its last segment issues,
+because the tile reports frees through registers.
 
 A write to a configuration register changes the ring node's copy at once and
 then transfers the whole configuration to the core side. The response

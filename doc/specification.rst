@@ -368,34 +368,32 @@ it. ``OCCUPANCY_LO`` and ``OCCUPANCY_HI`` read ``ENTRIES`` less the counter,
 which lags the tile by the same two cycles, or three after the last segment
 was selected.
 
-``disp_ready`` for cycle ``c + 1`` is loaded at the end of ``c``. Two groups
-stand between it and the credits. The group in D1 during ``c`` is placed now,
-and the counters after its steering and this cycle's frees (``credit_next``)
-are known exactly. The group accepted in ``c`` is steered in ``c + 1`` from a
-start tile that the logic does not work out. Steering gives a group one
-micro-op in every open tile before it gives any tile a second. A first
-micro-op lowers a tile's places (``min(2, credit)``) only when the tile has one
-or two credits, and a second only when it has two or three. Counting these
-tiles bounds the places that a group of ``a`` micro-ops can close, wherever
-the rotation starts:
+``disp_ready`` for cycle ``c + 1`` is loaded at the end of ``c``. The group it
+admits is steered in ``c + 2``, after the group in D1 during ``c`` and the
+group accepted in ``c``. Each enabled tile counts ``min(2, credit + frees)``
+places, where ``credit`` is its counter at the start of ``c``, before D1's
+steering, and ``frees`` are the entries that ``free_count`` returns in ``c``.
+Slot ``i`` is offered when these places exceed the micro-ops in D1 during
+``c`` (whether or not the flush drops them), plus the micro-ops accepted in
+``c``, plus ``i``, and when ``i`` is below ``DISPATCH_LIMIT`` clamped to 4.
+The places are summed in thermometer code and one offer is worked out for
+each size of the group at the port. The accepted size selects among them, so
+``disp_valid`` only drives a multiplexer.
 
-* ``min(a, first_closing)`` when ``a`` is at most ``open_tiles``
-* ``first_closing + min(a - open_tiles, second_closing)`` otherwise
+The promise is safe because each micro-op takes one credit and with it at
+most one place of its tile, wherever steering puts it. Frees that arrive later
+only add places, and a flush only drops micro-ops. With every tile enabled and
+holding two credits or more there are 16 places, more than the 11 that four
+micro-ops in D1, four accepted and slot 3 call for, so all four slots are
+offered and the peak rates hold. Because the rule charges a place for every
+micro-op, even one that goes to a tile with credits to spare, it offers less
+than the queues could take when places are few. A lone enabled tile with free
+entries, for instance, takes two micro-ops in every third cycle.
 
-Over the enabled tiles, ``open_tiles`` counts those with a credit,
-``first_closing`` those with one or two and ``second_closing`` those with two
-or three. Slot ``i`` is offered when ``open_places``, the sum of
-``min(2, credit_next)``, exceeds this bound by more than ``i``, and ``i`` is
-below ``DISPATCH_LIMIT`` clamped to 4. One offer is worked out for each size
-of the group at the port, and the accepted size selects among them, so
-``disp_valid`` only drives a multiplexer. Frees that arrive later only add
-credits and a flush only drops micro-ops, which keeps the promise safe.
-
-For example, take only tiles 0 and 1 enabled, with 3 and 1 credits after this
-cycle's steering, and a group of two being accepted. There are 2 + 1 = 3
-places. The group puts one micro-op in each tile, and only tile 1 can lose a
-place to a first micro-op, so the bound is 1 and the next cycle offers two
-slots. The group in fact leaves 2 and 0 credits, which is exactly two places.
+For example, take only tiles 0 and 1 enabled, with 3 and 1 credits and no
+frees, nothing in D1 and a group of two being accepted. There are 2 + 1 = 3
+places. Slot 0 needs more than 0 + 2 + 0 places and slot 1 more than
+0 + 2 + 1, so the next cycle offers one slot.
 
 Issue credits belong to the pipe links. Each tile counts the segments
 outstanding on its link, one up for each selected segment and one down for
