@@ -159,12 +159,15 @@ VIRUS_IR_CONFIGS ?= viq_tile_$(RECOVERY) viq_cluster_$(RECOVERY)
 virus-ir-check:
 	python3 tests/virus_ir.py --limit $(VIRUS_IR_LIMIT_PCT) $(VIRUS_IR_CONFIGS:%=$(SIGNOFF_OUT)/%/report.json)
 
-# Hand-off views of the released layouts, and the tile model against flat timing on them;
-# RELEASE_LAYOUT is the recovery's folder at 0.8 GHz and final at 1.0 GHz (GRADE=1ghz).
+# Hand-off views of the released layouts, and the tile's models against flat timing on them:
+# the views that the cluster's sign-off reads, and the delivered models. RELEASE_LAYOUT is the
+# recovery's folder at 0.8 GHz and final at 1.0 GHz (GRADE=1ghz).
 RELEASE_LAYOUT ?= $(RECOVERY)
 release-views-build:
 	+$(MAKE) handoff-views-tile handoff-views-cluster HANDOFF_LAYOUT=$(RELEASE_LAYOUT)
 	+$(MAKE) -j2 model-accuracy CHECKS_LAYOUT=$(RELEASE_LAYOUT) CHECKS_THREADS=2
+	+$(MAKE) -j2 model-accuracy CHECKS_LAYOUT=$(RELEASE_LAYOUT) CHECKS_THREADS=2 \
+	  MODEL_VIEWS=$(HANDOFF)/viq_tile MODEL_ACCURACY_NAME=model_accuracy_handoff
 
 # Abstracts of both grades, which must agree in size and pins so that either drops into the
 # same place

@@ -21,11 +21,8 @@ export SPEND_SLACK = 1
 endif
 
 # Cluster settings
-# The cluster keeps the 0.8 GHz grade's pin shapes, which its own pin placement
-# would move with the netlist, so that either grade drops into the same place.
 ifeq ($(LEVEL),viq_cluster)
-export PIN_LIST = flow/viq_cluster/pins.txt
-# On those pins the timing-driven placement drew the scan enable tree's upper buffers to the
+# On the fixed pins the timing-driven placement drew the scan enable tree's upper buffers to the
 # side of their loads that faces the port at the west edge: a level-2 buffer drove its
 # level-1 buffers over a 310 um wire from one end, 0.394 ns of slew at SS against 0.32. The
 # tree's buffers go back to the middle of their loads (runs/speed_grade.rst, Scan enable slew).

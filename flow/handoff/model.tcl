@@ -1,4 +1,4 @@
-# Timing model and parasitics of the final layout at one corner
+# Timing model of the released layout at one corner
 
 source flow/handoff/common.tcl
 set corner $::env(CORNER)
@@ -7,9 +7,9 @@ set out $::env(OUT_DIR)
 read_views $corner
 read_db $layout.odb
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/${level}_$corner.spef
-read_spef $out/${level}_$corner.spef
+# The parasitics that the routed stages and sign-off time, from the external extractor; the
+# layout tool's own extraction read clock nets about 10% heavier.
+read_spef $layout.spef
 
 # Drivers are left out of the model, since a driver on the clock port would count
 # into every arc. The derates stay: they go into the setup and hold checks, which hold

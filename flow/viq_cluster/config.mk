@@ -25,9 +25,11 @@ export HOLD_CELLS =
 export SPEND_SLACK = 0
 
 # Floorplan
-# Pin shapes from a list written by flow/viq_cluster/pin_list.py; empty places
-# the pins by their edge constraints
-export PIN_LIST =
+# Pin shapes from a list written by flow/viq_cluster/pin_list.py from the layout that first
+# placed them; empty places the pins by their edge constraints. Both grades keep that layout's
+# shapes, which pin placement would move with the netlist, so that the abstract of either
+# grade and of every release drops into the same place.
+export PIN_LIST = flow/viq_cluster/pins.txt
 
 # Placement
 # 1 puts the scan enable tree's buffers back at the middle of their loads after timing-driven
