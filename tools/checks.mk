@@ -193,7 +193,12 @@ instances-cluster: $(checks_cluster).odb
 # and the joined SPEF that flat timing reads.
 # Run alone or with -j 2 at CHECKS_THREADS=2 to stay on four cores.
 checks_corner_lib.typical := TT
-model_accuracy := $(call checks_dir,viq_cluster)/checks/model_accuracy
+# MODEL_VIEWS names the folder of the tile models under test: the tile's views, which the
+# cluster's sign-off reads, by default, or the hand-off models (MODEL_ACCURACY_NAME picks the
+# report folder).
+MODEL_VIEWS ?= $(checks_tile_views)
+MODEL_ACCURACY_NAME ?= model_accuracy
+model_accuracy := $(call checks_dir,viq_cluster)/checks/$(MODEL_ACCURACY_NAME)
 model_accuracy_corners := slow typical fast
 model_accuracy_modes := func shift
 model_accuracy_inputs := tests/model_accuracy.tcl $(checks_cluster).v $(checks_cluster).spef
@@ -213,9 +218,9 @@ endef
 # $(call model_accuracy_sessions,MODE,CORNER)
 define model_accuracy_sessions
 $(model_accuracy)/model_$(1)_$(2).txt: $(model_accuracy_inputs) $(call grade_sdc,viq_cluster,$(1)) \
-  $(checks_tile_views)/viq_tile_$(2).lib
+  $(MODEL_VIEWS)/viq_tile_$(2).lib
 	$$(call model_accuracy_run,model,$(1),$(2),\
-	  $(call checks_libs,viq_cluster,$(checks_corner_lib.$(2))) $(checks_tile_views)/viq_tile_$(2).lib,\
+	  $(call checks_libs,viq_cluster,$(checks_corner_lib.$(2))) $(MODEL_VIEWS)/viq_tile_$(2).lib,\
 	  $(checks_cluster).v,$(checks_cluster).spef,$(call grade_sdc,viq_cluster,$(1)))
 
 $(model_accuracy)/flat_$(1)_$(2).txt: $(model_accuracy)/model_$(1)_$(2).txt $(model_accuracy_inputs) \

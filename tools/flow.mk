@@ -164,6 +164,10 @@ helper_scripts := $(filter-out $(stage_scripts),$(wildcard flow/lib/*.tcl flow/$
 level_inputs.viq_tile :=
 level_inputs.viq_cluster := $(call view_files,$(FINAL_TILE_VIEWS))
 level_depends.viq_cluster := tile-views
+# The cluster's settings reach the tile's runs that it starts through the environment, so only
+# the cluster's stamps take its pin list.
+level_pin_list.viq_tile :=
+level_pin_list.viq_cluster := $(PIN_LIST)
 tile_views.viq_tile :=
 tile_views.viq_cluster := $(FINAL_TILE_VIEWS)
 
@@ -171,7 +175,7 @@ define layout_stage
 $(1): $(database.$(1))
 
 $(BUILD_DIR)/$(1)/inputs.md5: FORCE $(database.$(previous.$(1))) $(level_depends.$(LEVEL)) $(SDC_FILES)
-	$$(call stamp,$$@,$(database.$(previous.$(1))) flow/$(LEVEL)/$(1).tcl $(helper_scripts) $(SDC_FILES) $(CONFIG) $(level_inputs.$(LEVEL)) $(PIN_LIST),$$(shell laypnr --version) $$(config_settings))
+	$$(call stamp,$$@,$(database.$(previous.$(1))) flow/$(LEVEL)/$(1).tcl $(helper_scripts) $(SDC_FILES) $(CONFIG) $(level_inputs.$(LEVEL)) $(level_pin_list.$(LEVEL)),$$(shell laypnr --version) $$(config_settings))
 
 $(database.$(1)): export STAGE = $(1)
 $(database.$(1)): export STAGE_IN = $(BUILD_DIR)/$(previous.$(1))

@@ -47,7 +47,7 @@ handoff_inputs.$(1) := $(call handoff_dir,$(1))/$(1).odb $(call handoff_dir,$(1)
   $(if $(handoff_tile_views.$(1)),$(handoff_corners:%=$(handoff_tile_views.$(1))/viq_tile_%.lib))
 handoff_sdc.$(1) := $(handoff_modes:%=$(HANDOFF)/$(1)/$(1)_%.sdc)
 handoff_lib.$(1) := $(handoff_corners:%=$(HANDOFF)/$(1)/$(1)_%.lib)
-handoff_spef.$(1) := $(handoff_corners:%=$(HANDOFF)/$(1)/$(1)_%.spef)
+handoff_spef.$(1) := $(HANDOFF)/$(1)/$(1).spef
 handoff_layout.$(1) := $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_chains.txt
 handoff_checks.$(1) := $(handoff_modes:%=$(HANDOFF)/$(1)/work/sdc_check_%.rpt) $(HANDOFF)/$(1)/work/lef_check.rpt
 
@@ -68,10 +68,15 @@ $(HANDOFF)/$(1)/work/sdc_check_%.rpt: $(HANDOFF)/$(1)/$(1)_%.sdc $(GRADE_SDC_DIR
 	  || { echo "$$<: slack differs from the project's SDC"; exit 1; }
 	@mv $$@.new $$@
 
-# Timing model and parasitics, one session a corner, from the functional constraints
-$(HANDOFF)/$(1)/$(1)_%.lib $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/$(1)/$(1)_func.sdc flow/handoff/model.tcl $$(handoff_inputs.$(1))
+# Timing model, one session a corner, from the functional constraints, on the parasitics that
+# sign-off times. One extraction serves every corner, and it is delivered as it is.
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/$(1)_func.sdc flow/handoff/model.tcl $$(handoff_inputs.$(1))
 	$$(call handoff_run,$(1),$(HANDOFF)/$(1)/work/model_$$*.log,flow/handoff/model.tcl,\
 	  CORNER=$$* SDC_FILE=$$< OUT_DIR=$(HANDOFF)/$(1) WORK_DIR=$(HANDOFF)/$(1)/work)
+
+$(HANDOFF)/$(1)/$(1).spef: $(call handoff_dir,$(1))/$(1).spef
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
 
 # Abstract, netlist and chain order, and the check of the abstract against the layout
 $$(handoff_layout.$(1)) &: $(call handoff_dir,$(1))/$(1).odb flow/handoff/layout.tcl flow/handoff/chains.tcl \
