@@ -194,13 +194,14 @@ instances-cluster: $(checks_cluster).odb
 # Run alone or with -j 2 at CHECKS_THREADS=2 to stay on four cores.
 checks_corner_lib.typical := TT
 # MODEL_VIEWS names the folder of the tile models under test: the tile's views, which the
-# cluster's sign-off reads, by default, or the hand-off models (MODEL_ACCURACY_NAME picks the
-# report folder).
+# cluster's sign-off reads, by default, or the hand-off models, which hold the functional mode
+# alone (MODEL_ACCURACY_MODES=func; MODEL_ACCURACY_NAME picks the report folder).
 MODEL_VIEWS ?= $(checks_tile_views)
 MODEL_ACCURACY_NAME ?= model_accuracy
+MODEL_ACCURACY_MODES ?= func shift
 model_accuracy := $(call checks_dir,viq_cluster)/checks/$(MODEL_ACCURACY_NAME)
 model_accuracy_corners := slow typical fast
-model_accuracy_modes := func shift
+model_accuracy_modes := $(MODEL_ACCURACY_MODES)
 model_accuracy_inputs := tests/model_accuracy.tcl $(checks_cluster).v $(checks_cluster).spef
 
 # $(call model_accuracy_run,VIEW,MODE,CORNER,LIB_FILES,NETLISTS,SPEF_FILES,SDC_FILE)
@@ -235,7 +236,7 @@ $(foreach mode,$(model_accuracy_modes),$(foreach corner,$(model_accuracy_corners
 .PHONY: model-accuracy
 model-accuracy: $(foreach view,model flat,$(foreach mode,$(model_accuracy_modes),\
   $(model_accuracy_corners:%=$(model_accuracy)/$(view)_$(mode)_%.txt))) tests/model_accuracy.py
-	@python3 tests/model_accuracy.py $(model_accuracy) > $(model_accuracy)/model_accuracy.rpt; \
+	@python3 tests/model_accuracy.py --modes $(model_accuracy_modes) $(model_accuracy) > $(model_accuracy)/model_accuracy.rpt; \
 	  status=$$?; cat $(model_accuracy)/model_accuracy.rpt; exit $$status
 
 # Slack at the outputs that the ECO gated, before (the frozen design's final layout) and after
