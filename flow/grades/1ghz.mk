@@ -19,12 +19,3 @@ export ROUTE_SETUP_MOVES = vt_swap
 export HOLD_CELLS = */HB1xp67_ASAP7_75t_L
 export SPEND_SLACK = 1
 endif
-
-# Cluster settings
-ifeq ($(LEVEL),viq_cluster)
-# On the fixed pins the timing-driven placement drew the scan enable tree's upper buffers to the
-# side of their loads that faces the port at the west edge: a level-2 buffer drove its
-# level-1 buffers over a 310 um wire from one end, 0.394 ns of slew at SS against 0.32. The
-# tree's buffers go back to the middle of their loads (runs/speed_grade.rst, Scan enable slew).
-export SCAN_ENABLE_CENTRE = 1
-endif

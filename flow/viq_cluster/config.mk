@@ -33,8 +33,12 @@ export PIN_LIST = flow/viq_cluster/pins.txt
 
 # Placement
 # 1 puts the scan enable tree's buffers back at the middle of their loads after timing-driven
-# placement (scan_enable_centre in flow/lib/scan.tcl)
-export SCAN_ENABLE_CENTRE = 0
+# placement (scan_enable_centre in flow/lib/scan.tcl). On the fixed pins the timing-driven
+# placement draws the tree's upper buffers to the side of their loads that faces the port at
+# the west edge, and a level-2 buffer then drives its level-1 buffers over a long wire from one
+# end: 0.394 ns of slew at SS against 0.32 at 1.0 GHz, 0.321 ns at 0.8 GHz
+# (runs/speed_grade.rst, Scan enable slew).
+export SCAN_ENABLE_CENTRE = 1
 
 # Routing
 # M8 and M9 carry power only.
