@@ -352,8 +352,9 @@ keeps the logs and the checks of the views.
    * - ``LEVEL_chains.txt``
      - every scan chain from its scan input through each flop in order to
        its scan output, traced through the routed nets
-   * - ``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - parasitics extracted from the final layout in each corner's session
+   * - ``LEVEL.spef``
+     - parasitics of the released layout, the external extractor's file that
+       the routed stages, the timing models and sign-off read
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the constraints of each mode as plain SDC commands
 
@@ -486,9 +487,8 @@ of the layout is on exactly one chain and each chain has one clock.
 Parasitics
 ~~~~~~~~~~
 
-The kit's extraction rules hold a single RC corner, so the three SPEF files of
-a level carry the same values and differ only in node numbering. The process
-corner is in the cell libraries.
+The kit's extraction rules hold a single RC corner, so one SPEF file of a
+level serves every corner. The process corner is in the cell libraries.
 
 For flat timing, a net that crosses a tile's edge has one part in each level's
 SPEF, and OpenSTA keeps only the tile's part of a net that a tile drives. Join

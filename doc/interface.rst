@@ -6,8 +6,7 @@ queue tiles until their source registers are ready, and issues one segment a
 cycle from each tile to that tile's execution pipe. This page gives what can
 be seen at the ports of ``viq_cluster`` and of the hardened ``viq_tile``, and
 the register ring's map. Everything here is in ``core_clk`` cycles unless a
-ring cycle is named. Formats are defined in ``rtl/viq_pkg.sv``; the first
-field of a structure is its most significant.
+ring cycle is named.
 
 Cluster ports
 -------------
@@ -432,8 +431,11 @@ of a status register asks the core side for a snapshot and answers when it
 arrives, so the value is that of a core cycle after the request and before
 the response. While the readback after a ring reset is in progress, a request
 is held and answered once the readback has completed. A status read made
-while the core domain is in reset is answered after the core leaves reset;
-a configuration read is answered from the ring node's copy at once.
+while the core domain is in reset is answered after the core leaves reset.
+A configuration read, a write to a status register and an access to an
+unused address are answered two ring cycles after the request, also while a
+transfer to or from the core side is under way or the core domain is in
+reset.
 
 Resets
 ------
