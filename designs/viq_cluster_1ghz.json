@@ -58,8 +58,8 @@
       "+test=wakeup",
       "+test=operands",
       "+test=flush",
-      "+test=config",
-      "+test=core_reset",
+      "+test=config+reset_ring_read",
+      "+test=core_reset+reset_payload",
       "+test=ring_reset+scan_quiet",
       "+test=reset_sweep",
       "+test=status",
