@@ -19,3 +19,9 @@ name = "viq_tile"
 lef = "$tile_views/viq_tile.lef"
 gds = "build/viq_tile_1ghz/final/viq_tile.gds"
 lib = { slow = "$tile_views/viq_tile_slow.lib", typical = "$tile_views/viq_tile_typical.lib", fast = "$tile_views/viq_tile_fast.lib" }
+
+# A configuration read, a status write or an access to an unused address is answered in ring
+# cycle 2, in and right after a core reset too (bench +test=reset_ring_read, worst of its requests)
+[[goal]]
+figure = "bench_reset_ring_read_cycles"
+max = 2

@@ -50,3 +50,9 @@ min = 800
 [[goal]]
 figure = "bench_scan_quiet_ring_cycles"
 min = 100
+
+# A configuration read, a status write or an access to an unused address is answered in ring
+# cycle 2, in and right after a core reset too (bench +test=reset_ring_read, worst of its requests)
+[[goal]]
+figure = "bench_reset_ring_read_cycles"
+max = 2
