@@ -205,11 +205,11 @@ Every clock gate and synchronizer in the RTL is one of three wrappers.
 is two flops on the receiving clock. ``viq_reset_sync`` asserts its output
 asynchronously, releases it after two flops of its own clock and is bypassed
 by ``test_mode``. Behind the core synchronizer sit nine reset registers, one
-at the west end and one in each column. They release together one edge after
-the synchronizer, and each one's output is ANDed with the synchronizer's
-output, so the spine and every tile see a core reset from the moment it is
-asserted. Apart from the synchronizers' own flops, every register in the
-cluster takes its reset synchronously.
+at the west end and one in each column. They are cleared asynchronously with
+the synchronizer and released together one edge after it, so the spine and
+every tile are in reset from the first edge after the assertion. Apart from
+the synchronizers and these nine registers, every reset in the cluster is
+synchronous.
 
 Pipeline
 --------
@@ -1852,10 +1852,13 @@ The spare flops, two a tile and eight at the top, are on no chain
 inside the cluster.
 Every chain's flops hang on one clock tree, whose skew is within 100 ps, and
 the shift paths get their hold repair at the fast corner with the rest. The
-reset synchronizers' flops have an asynchronous clear and stay off the
-chains, while the nine reset registers behind the core synchronizer are plain
-flops on them. ``test_mode`` bypasses the synchronizers, so the tester asserts
-and releases the core reset straight from ``core_rst_n``. Every clock gate takes ``scan_en`` on
+reset synchronizers' flops and the nine reset registers behind the core
+synchronizer have an asynchronous clear and stay off the chains. ``test_mode``
+bypasses the synchronizers, so the tester clears and releases the reset
+registers straight from the reset pins. The bypass is a multiplexer, so a
+change of ``test_mode`` while ``core_rst_n`` is high can pulse the core
+synchronizer's output low and clear the nine registers. ``test_mode``
+therefore changes only while ``core_rst_n`` is held low. Every clock gate takes ``scan_en`` on
 its test enable. In ``shift`` both clocks run at 100 MHz with ``scan_en`` and
 ``test_mode`` at 1.
 

@@ -94,15 +94,15 @@ module viq_cluster
     .rst_out_n (ring_reset_n)
   );
 
-  // West end reset stage, released on the same edge as the tiles' reset registers in the
-  // columns and cleared at once by the synchronizer output, as they are
-  logic core_release_n;
-
-  always_ff @(posedge core_clk) begin
-    core_release_n <= core_reset_sync_n;
+  // West end reset stage, cleared with the synchronizer and released on the same edge as the
+  // tiles' reset registers in the columns
+  always_ff @(posedge core_clk or negedge core_reset_sync_n) begin
+    if (!core_reset_sync_n) begin
+      core_reset_n <= 1'b0;
+    end else begin
+      core_reset_n <= 1'b1;
+    end
   end
-
-  assign core_reset_n = core_release_n && core_reset_sync_n;
 
   // Wakeup tags and flush
   viq_wakeup_dist u_wakeup (

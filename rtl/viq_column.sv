@@ -42,16 +42,16 @@ module viq_column
   ready_t ready0;
   ready_t ready1;
 
-  // Tile reset. The register releases the tile one edge after the synchronizer, like the
-  // west end; the synchronizer output clears it at once, so that a core reset holds the tile
-  // from the first edge after its assertion.
-  logic tile_release_n;
-
-  always_ff @(posedge core_clk) begin
-    tile_release_n <= reset_sync_n;
+  // Tile reset, cleared with the synchronizer and released one edge after it like the west
+  // end. The clear is asynchronous, so the tile is in reset from the first edge after the
+  // assertion and its issue register's gate stays closed.
+  always_ff @(posedge core_clk or negedge reset_sync_n) begin
+    if (!reset_sync_n) begin
+      tile_rst_n <= 1'b0;
+    end else begin
+      tile_rst_n <= 1'b1;
+    end
   end
-
-  assign tile_rst_n = tile_release_n && reset_sync_n;
 
   // Slot select: the older micro-op of a tile always takes the first port
   for (genvar s = 0; s < SLOTS; s++) begin : g_pick
