@@ -14,9 +14,11 @@ set_layout_rules
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
 
+# The kit's delay cells are freed for hold repair alone. Freed for repair_design too, they
+# became slew and wire-length repeaters on the cluster's long scan_out nets, at 150 ps each.
 estimate_parasitics -placement
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_design
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
 check_placement

@@ -173,9 +173,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 # Hold repair may use the kit's delay cells, which the xp pattern keeps out
-# elsewhere. One of them takes the place of three or four small buffers.
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+# elsewhere. One of them takes the place of three or four small buffers. Setup
+# repair runs first, without them.
 repair_timing -setup -few_cells
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
 check_placement

@@ -15,9 +15,9 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # Global route, and repair on its wires
 global_route -congestion_report_file $::env(STAGE_OUT)/congestion.rpt
 estimate_parasitics -global_routing
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 global_route -start_incremental
 repair_timing -setup -few_cells
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10 -hold_missed_only
 detailed_placement
 global_route -end_incremental
