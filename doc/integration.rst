@@ -198,11 +198,11 @@ Scan and test
      - tile ``i`` holds chains ``4*i`` to ``4*i+3``
    * - 32 to 34
      - ``core_clk``
-     - 1,138 each
+     - 1,136 each
      - the top's registers
    * - 35
      - ``core_clk``
-     - 1,136
+     - 1,133
      - the top's registers
    * - 36
      - ``ring_clk``

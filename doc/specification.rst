@@ -1841,7 +1841,7 @@ floorplan and stitched by location after the first global placement.
    * - 32 to 35
      - about 1,130 each (4,536 top flops)
      - ``core_clk``
-     - 1,138, 1,138, 1,138 and 1,136 (cluster layout)
+     - 1,136, 1,136, 1,136 and 1,133 (cluster layout)
    * - 36
      - about 140
      - ``ring_clk``
