@@ -6,6 +6,11 @@ read_stage
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# Slews are repaired to 310 ps, 10 ps under the kit's limit. Sign-off's
+# extraction read 320.7 ps at rebuffer6664/A in a 1.0 GHz top where this stage
+# read it under 320.
+set_max_transition 310 [current_design]
+
 # Layers and cells of the routing stage
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
