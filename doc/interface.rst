@@ -495,8 +495,8 @@ shift. The gating is combinational, so the outputs follow ``scan_en`` in the
 same cycle. With ``scan_en`` at 0 nothing changes. After shift, a core reset
 (and a ring reset for the ring side) must follow before traffic resumes, as
 after any test. This gating came with release 1.2 as an ECO: ``rtl/`` holds
-the frozen RTL of release 1.1, and that RTL with ``eco/scan_quiet/rtl.patch``
-applied is what release 1.2 implements (specification, *Metal-only change of
+the frozen RTL, and that RTL with ``eco/scan_quiet/rtl.patch`` applied is what
+the releases since 1.2 implement (specification, *Metal-only change of
 release 1.2*).
 
 Speed grades

@@ -1400,14 +1400,17 @@ Metal-only change of release 1.2
 
 Release 1.2 holds ``iss_valid``, ``disp_ready`` and ``ring_out_valid`` at 0
 while ``scan_en`` is 1 (*Test*). It is an ECO, made in metal, on the frozen
-design of release 1.1. The RTL in ``rtl/``, the testbench in ``tb/`` and the
-model are those of release 1.1, and the flow synthesizes that RTL and
-rebuilds release 1.1's layout up to its final stage. The change itself lives
+design of release 1.1. The testbench in ``tb/`` and the model are those of
+release 1.1, and so is the RTL in ``rtl/`` but for the core reset mends of
+release 1.5 in the top's files (*Structure*, *Register ring and clock
+crossings*). The flow synthesizes that RTL and builds the frozen layout up to
+its final stage, the tile's as in release 1.1 and the top's as laid out again
+in release 1.5. The change itself lives
 in ``eco/scan_quiet/``: ``rtl.patch`` and ``tb.patch``, which make applies to
 a copy of the sources in ``build/eco/scan_quiet/``, a design file for that
 copy, and one layout script a level. The frozen RTL with the patch applied is
-what release 1.2 implements, and the function described in this document and
-in the interface is that of release 1.2.
+what the releases since 1.2 implement, and the function described in this
+document and in the interface is that of release 1.5.
 
 The ECO's layout stage reads the frozen design's final database, rewires spare
 cells and routes the nets that changed. It writes its own database, DEF, GDS,
@@ -1899,13 +1902,14 @@ The 1.0 GHz grade is the same block with ``core_clk`` at 1.0 ns, built beside
 the 0.8 GHz grade on the same outline, pins, power grid, tile places, spine
 and channels, and with the clock tree's root at the southwest corner, so that
 either grade drops into the same place on a chip. Its function is that of
-release 1.2. Its sources are the frozen RTL of ``rtl/`` with
+the 0.8 GHz grade. Its sources are the frozen RTL of ``rtl/`` with
 ``eco/scan_quiet/rtl.patch`` applied, the same patched copy that the 0.8 GHz
 grade's ECO synthesizes for its equivalence checks, and its bench is the
-locked bench with ``eco/scan_quiet/tb.patch``. The grade changes no RTL. Where
-the 0.8 GHz grade reaches release 1.2 by a metal-only ECO on the layouts of
-release 1.1, the 1.0 GHz grade synthesizes the patched RTL and lays it out
-anew, so it has no frozen layout to compare with.
+locked bench with ``eco/scan_quiet/tb.patch`` and ``bench/core_reset.patch``.
+The grade changes no RTL. Where the 0.8 GHz grade reaches release 1.2's
+function by a metal-only ECO on the frozen layouts, the 1.0 GHz grade
+synthesizes the patched RTL and lays it out anew, so it has no frozen layout
+to compare with.
 
 .. list-table::
    :header-rows: 1

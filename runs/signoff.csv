@@ -6,85 +6,88 @@ viq_cluster,bench_sustained_segments_per_cycle,8
 viq_cluster,bench_virus_end_ns,13273
 viq_cluster,bench_virus_start_ns,773
 viq_cluster,bench_wakeup_select_cycles,1
-viq_cluster,cell_area_um2,4145.84
+viq_cluster,cell_area_um2,4092.55
 viq_cluster,core_area_um2,88687
 viq_cluster,die_area_um2,89604
-viq_cluster,excepted_endpoints,1215
+viq_cluster,excepted_endpoints,975
 viq_cluster,exceptions,16
-viq_cluster,hold_slack_ns,0.005169
+viq_cluster,hold_slack_ns,0.004123
 viq_cluster,max_delays_ns,6.5
 viq_cluster,period_ns,1.25
 viq_cluster,power_mw,34.6246
-viq_cluster,setup_slack_ns,0.055059
-viq_cluster,synth_cells,19400
-viq_cluster,timed_endpoints,28462
-viq_cluster,wire_length_um,626912
+viq_cluster,setup_slack_ns,0.073887
+viq_cluster,synth_cells,19404
+viq_cluster,timed_endpoints,28444
+viq_cluster,wire_length_um,629233
 viq_cluster_1ghz,bench_cross_tile_wakeup_cycles,3
 viq_cluster_1ghz,bench_dispatch_to_issue_cycles,5
 viq_cluster_1ghz,bench_group_drain_cycles,8
+viq_cluster_1ghz,bench_reset_ring_read_cycles,2
 viq_cluster_1ghz,bench_scan_quiet_core_cycles,800
 viq_cluster_1ghz,bench_scan_quiet_ring_cycles,80
 viq_cluster_1ghz,bench_sustained_segments_per_cycle,8
 viq_cluster_1ghz,bench_virus_end_ns,10674
 viq_cluster_1ghz,bench_virus_start_ns,674
 viq_cluster_1ghz,bench_wakeup_select_cycles,1
-viq_cluster_1ghz,cell_area_um2,4100.83
+viq_cluster_1ghz,cell_area_um2,4133.36
 viq_cluster_1ghz,core_area_um2,88687
 viq_cluster_1ghz,die_area_um2,89604
-viq_cluster_1ghz,excepted_endpoints,1210
+viq_cluster_1ghz,excepted_endpoints,970
 viq_cluster_1ghz,exceptions,16
-viq_cluster_1ghz,hold_slack_ns,0.004917
+viq_cluster_1ghz,hold_slack_ns,0.006623
 viq_cluster_1ghz,max_delays_ns,6
 viq_cluster_1ghz,period_ns,1
 viq_cluster_1ghz,power_mw,43.8141
-viq_cluster_1ghz,setup_slack_ns,0.019017
-viq_cluster_1ghz,synth_cells,19541
-viq_cluster_1ghz,timed_endpoints,28462
-viq_cluster_1ghz,wire_length_um,639289
+viq_cluster_1ghz,setup_slack_ns,0.019494
+viq_cluster_1ghz,synth_cells,19457
+viq_cluster_1ghz,timed_endpoints,28444
+viq_cluster_1ghz,wire_length_um,639318
 viq_cluster_low_leakage,bench_cross_tile_wakeup_cycles,3
 viq_cluster_low_leakage,bench_dispatch_to_issue_cycles,5
 viq_cluster_low_leakage,bench_group_drain_cycles,8
+viq_cluster_low_leakage,bench_reset_ring_read_cycles,2
 viq_cluster_low_leakage,bench_scan_quiet_core_cycles,800
 viq_cluster_low_leakage,bench_scan_quiet_ring_cycles,100
 viq_cluster_low_leakage,bench_sustained_segments_per_cycle,8
 viq_cluster_low_leakage,bench_virus_end_ns,13273
 viq_cluster_low_leakage,bench_virus_start_ns,773
 viq_cluster_low_leakage,bench_wakeup_select_cycles,1
-viq_cluster_low_leakage,cell_area_um2,4145.84
+viq_cluster_low_leakage,cell_area_um2,4092.55
 viq_cluster_low_leakage,core_area_um2,88687
 viq_cluster_low_leakage,die_area_um2,89604
-viq_cluster_low_leakage,excepted_endpoints,1210
+viq_cluster_low_leakage,excepted_endpoints,970
 viq_cluster_low_leakage,exceptions,16
-viq_cluster_low_leakage,hold_slack_ns,0.007577
+viq_cluster_low_leakage,hold_slack_ns,0.004576
 viq_cluster_low_leakage,max_delays_ns,6.5
 viq_cluster_low_leakage,period_ns,1.25
 viq_cluster_low_leakage,power_mw,33.2355
-viq_cluster_low_leakage,setup_slack_ns,0.055672
-viq_cluster_low_leakage,synth_cells,19423
-viq_cluster_low_leakage,timed_endpoints,28462
-viq_cluster_low_leakage,wire_length_um,626932
+viq_cluster_low_leakage,setup_slack_ns,0.055836
+viq_cluster_low_leakage,synth_cells,19315
+viq_cluster_low_leakage,timed_endpoints,28444
+viq_cluster_low_leakage,wire_length_um,629276
 viq_cluster_scan_quiet,bench_cross_tile_wakeup_cycles,3
 viq_cluster_scan_quiet,bench_dispatch_to_issue_cycles,5
 viq_cluster_scan_quiet,bench_group_drain_cycles,8
+viq_cluster_scan_quiet,bench_reset_ring_read_cycles,2
 viq_cluster_scan_quiet,bench_scan_quiet_core_cycles,800
 viq_cluster_scan_quiet,bench_scan_quiet_ring_cycles,100
 viq_cluster_scan_quiet,bench_sustained_segments_per_cycle,8
 viq_cluster_scan_quiet,bench_virus_end_ns,13273
 viq_cluster_scan_quiet,bench_virus_start_ns,773
 viq_cluster_scan_quiet,bench_wakeup_select_cycles,1
-viq_cluster_scan_quiet,cell_area_um2,4145.84
+viq_cluster_scan_quiet,cell_area_um2,4092.55
 viq_cluster_scan_quiet,core_area_um2,88687
 viq_cluster_scan_quiet,die_area_um2,89604
-viq_cluster_scan_quiet,excepted_endpoints,1210
+viq_cluster_scan_quiet,excepted_endpoints,970
 viq_cluster_scan_quiet,exceptions,16
-viq_cluster_scan_quiet,hold_slack_ns,0.005219
+viq_cluster_scan_quiet,hold_slack_ns,0.004128
 viq_cluster_scan_quiet,max_delays_ns,6.5
 viq_cluster_scan_quiet,period_ns,1.25
 viq_cluster_scan_quiet,power_mw,34.6257
-viq_cluster_scan_quiet,setup_slack_ns,0.055327
-viq_cluster_scan_quiet,synth_cells,19423
-viq_cluster_scan_quiet,timed_endpoints,28462
-viq_cluster_scan_quiet,wire_length_um,626932
+viq_cluster_scan_quiet,setup_slack_ns,0.074536
+viq_cluster_scan_quiet,synth_cells,19315
+viq_cluster_scan_quiet,timed_endpoints,28444
+viq_cluster_scan_quiet,wire_length_um,629276
 viq_tile,bench_cross_tile_wakeup_cycles,3
 viq_tile,bench_dispatch_to_issue_cycles,5
 viq_tile,bench_group_drain_cycles,8
@@ -107,6 +110,7 @@ viq_tile,wire_length_um,201930
 viq_tile_1ghz,bench_cross_tile_wakeup_cycles,3
 viq_tile_1ghz,bench_dispatch_to_issue_cycles,5
 viq_tile_1ghz,bench_group_drain_cycles,8
+viq_tile_1ghz,bench_reset_ring_read_cycles,2
 viq_tile_1ghz,bench_scan_quiet_core_cycles,800
 viq_tile_1ghz,bench_scan_quiet_ring_cycles,80
 viq_tile_1ghz,bench_sustained_segments_per_cycle,8
@@ -128,6 +132,7 @@ viq_tile_1ghz,wire_length_um,214433
 viq_tile_low_leakage,bench_cross_tile_wakeup_cycles,3
 viq_tile_low_leakage,bench_dispatch_to_issue_cycles,5
 viq_tile_low_leakage,bench_group_drain_cycles,8
+viq_tile_low_leakage,bench_reset_ring_read_cycles,2
 viq_tile_low_leakage,bench_scan_quiet_core_cycles,800
 viq_tile_low_leakage,bench_scan_quiet_ring_cycles,100
 viq_tile_low_leakage,bench_sustained_segments_per_cycle,8
@@ -149,6 +154,7 @@ viq_tile_low_leakage,wire_length_um,201932
 viq_tile_scan_quiet,bench_cross_tile_wakeup_cycles,3
 viq_tile_scan_quiet,bench_dispatch_to_issue_cycles,5
 viq_tile_scan_quiet,bench_group_drain_cycles,8
+viq_tile_scan_quiet,bench_reset_ring_read_cycles,2
 viq_tile_scan_quiet,bench_scan_quiet_core_cycles,800
 viq_tile_scan_quiet,bench_scan_quiet_ring_cycles,100
 viq_tile_scan_quiet,bench_sustained_segments_per_cycle,8

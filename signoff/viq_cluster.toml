@@ -1,4 +1,4 @@
-# Frozen design of the cluster: the layout of release 1.1
+# Frozen design of the cluster, from rtl/: release 1.1 with the core reset mends of release 1.5
 include = ["signoff/viq_cluster.limits.toml", "signoff/viq_cluster.settings.toml", "signoff/viq_cluster.800mhz.toml"]
 design = "design.json"
 patience = 4
