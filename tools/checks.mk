@@ -236,7 +236,7 @@ $(foreach mode,$(model_accuracy_modes),$(foreach corner,$(model_accuracy_corners
 .PHONY: model-accuracy
 model-accuracy: $(foreach view,model flat,$(foreach mode,$(model_accuracy_modes),\
   $(model_accuracy_corners:%=$(model_accuracy)/$(view)_$(mode)_%.txt))) tests/model_accuracy.py
-	@python3 tests/model_accuracy.py --modes $(model_accuracy_modes) $(model_accuracy) > $(model_accuracy)/model_accuracy.rpt; \
+	@python3 tests/model_accuracy.py $(model_accuracy) --modes $(model_accuracy_modes) > $(model_accuracy)/model_accuracy.rpt; \
 	  status=$$?; cat $(model_accuracy)/model_accuracy.rpt; exit $$status
 
 # Slack at the outputs that the ECO gated, before (the frozen design's final layout) and after
