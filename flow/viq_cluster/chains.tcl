@@ -32,20 +32,27 @@ proc cluster_chain_order {flops split_y} {
 }
 
 # A chain must not end on the first stage of a synchronizer, whose D comes from
-# a register of another clock, so such a flop trades places with the one before it.
-proc cluster_chain_end {order clock} {
-  set last [lindex $order end]
-  set net [[$last findITerm D] getNet]
-  if {[llength $order] < 2 || $net eq "NULL"} {
-    return $order
+# a register of another clock. The flop nearest the end that is no such stage
+# moves to the end; the ring chain's two first stages can sit side by side.
+proc synchronizer_first_stage {inst clock} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
   }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
-    return $order
+    return 0
   }
   set clock_pin [[$driver getInst] findITerm CLK]
-  if {$clock_pin eq "NULL" || [scan_clock_port $clock_pin] eq $clock} {
-    return $order
+  expr {$clock_pin ne "NULL" && [scan_clock_port $clock_pin] ne $clock}
+}
+
+proc cluster_chain_end {order clock} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set flop [lindex $order $index]
+    if {![synchronizer_first_stage $flop $clock]} {
+      return [concat [lreplace $order $index $index] [list $flop]]
+    }
   }
-  lreplace $order end-1 end $last [lindex $order end-1]
+  return $order
 }
