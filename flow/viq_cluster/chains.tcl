@@ -34,17 +34,25 @@ proc cluster_chain_order {flops split_y} {
 # A chain must not end on the first stage of a synchronizer, whose D comes from
 # a register of another clock. The flop nearest the end that is no such stage
 # moves to the end; the ring chain's two first stages can sit side by side.
+# The D input is followed back through buffers and inverters to its register.
 proc synchronizer_first_stage {inst clock} {
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    set clock_pin [$source findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+      return [expr {[scan_clock_port $clock_pin] ne $clock}]
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
+      return 0
+    }
+    set net [[$source findITerm A] getNet]
   }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return 0
-  }
-  set clock_pin [[$driver getInst] findITerm CLK]
-  expr {$clock_pin ne "NULL" && [scan_clock_port $clock_pin] ne $clock}
+  return 0
 }
 
 proc cluster_chain_end {order clock} {
