@@ -6,19 +6,19 @@ viq_cluster,bench_sustained_segments_per_cycle,8
 viq_cluster,bench_virus_end_ns,13273
 viq_cluster,bench_virus_start_ns,773
 viq_cluster,bench_wakeup_select_cycles,1
-viq_cluster,cell_area_um2,4092.55
+viq_cluster,cell_area_um2,4111.53
 viq_cluster,core_area_um2,88687
 viq_cluster,die_area_um2,89604
 viq_cluster,excepted_endpoints,975
 viq_cluster,exceptions,16
-viq_cluster,hold_slack_ns,0.004123
+viq_cluster,hold_slack_ns,0.00546
 viq_cluster,max_delays_ns,6.5
 viq_cluster,period_ns,1.25
 viq_cluster,power_mw,34.6246
-viq_cluster,setup_slack_ns,0.073887
+viq_cluster,setup_slack_ns,0.072504
 viq_cluster,synth_cells,19404
 viq_cluster,timed_endpoints,28444
-viq_cluster,wire_length_um,629233
+viq_cluster,wire_length_um,642877
 viq_cluster_1ghz,bench_cross_tile_wakeup_cycles,3
 viq_cluster_1ghz,bench_dispatch_to_issue_cycles,5
 viq_cluster_1ghz,bench_group_drain_cycles,8
@@ -52,19 +52,19 @@ viq_cluster_low_leakage,bench_sustained_segments_per_cycle,8
 viq_cluster_low_leakage,bench_virus_end_ns,13273
 viq_cluster_low_leakage,bench_virus_start_ns,773
 viq_cluster_low_leakage,bench_wakeup_select_cycles,1
-viq_cluster_low_leakage,cell_area_um2,4092.55
+viq_cluster_low_leakage,cell_area_um2,4111.53
 viq_cluster_low_leakage,core_area_um2,88687
 viq_cluster_low_leakage,die_area_um2,89604
 viq_cluster_low_leakage,excepted_endpoints,970
 viq_cluster_low_leakage,exceptions,16
-viq_cluster_low_leakage,hold_slack_ns,0.004576
+viq_cluster_low_leakage,hold_slack_ns,0.007221
 viq_cluster_low_leakage,max_delays_ns,6.5
 viq_cluster_low_leakage,period_ns,1.25
 viq_cluster_low_leakage,power_mw,33.2355
-viq_cluster_low_leakage,setup_slack_ns,0.055836
+viq_cluster_low_leakage,setup_slack_ns,0.062898
 viq_cluster_low_leakage,synth_cells,19315
 viq_cluster_low_leakage,timed_endpoints,28444
-viq_cluster_low_leakage,wire_length_um,629276
+viq_cluster_low_leakage,wire_length_um,642910
 viq_cluster_scan_quiet,bench_cross_tile_wakeup_cycles,3
 viq_cluster_scan_quiet,bench_dispatch_to_issue_cycles,5
 viq_cluster_scan_quiet,bench_group_drain_cycles,8
@@ -75,19 +75,19 @@ viq_cluster_scan_quiet,bench_sustained_segments_per_cycle,8
 viq_cluster_scan_quiet,bench_virus_end_ns,13273
 viq_cluster_scan_quiet,bench_virus_start_ns,773
 viq_cluster_scan_quiet,bench_wakeup_select_cycles,1
-viq_cluster_scan_quiet,cell_area_um2,4092.55
+viq_cluster_scan_quiet,cell_area_um2,4111.53
 viq_cluster_scan_quiet,core_area_um2,88687
 viq_cluster_scan_quiet,die_area_um2,89604
 viq_cluster_scan_quiet,excepted_endpoints,970
 viq_cluster_scan_quiet,exceptions,16
-viq_cluster_scan_quiet,hold_slack_ns,0.004128
+viq_cluster_scan_quiet,hold_slack_ns,0.00545
 viq_cluster_scan_quiet,max_delays_ns,6.5
 viq_cluster_scan_quiet,period_ns,1.25
 viq_cluster_scan_quiet,power_mw,34.6257
-viq_cluster_scan_quiet,setup_slack_ns,0.074536
+viq_cluster_scan_quiet,setup_slack_ns,0.072457
 viq_cluster_scan_quiet,synth_cells,19315
 viq_cluster_scan_quiet,timed_endpoints,28444
-viq_cluster_scan_quiet,wire_length_um,629276
+viq_cluster_scan_quiet,wire_length_um,642910
 viq_tile,bench_cross_tile_wakeup_cycles,3
 viq_tile,bench_dispatch_to_issue_cycles,5
 viq_tile,bench_group_drain_cycles,8
