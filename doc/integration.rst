@@ -317,8 +317,8 @@ Hand-off views
 
 ``make handoff`` brings both levels' layouts up to date and writes every view
 into ``build/handoff/viq_cluster/`` and ``build/handoff/viq_tile/``. These are
-the 0.8 GHz grade's, written from the layouts after the leakage recovery of
-release 1.4, whose cells include RVT besides LVT and SLVT. The release run writes the 1.0 GHz grade's views from its
+the 0.8 GHz grade's, written from the layouts after the leakage recovery,
+whose cells include RVT besides LVT and SLVT. The release run writes the 1.0 GHz grade's views from its
 final layouts into ``build/handoff_1ghz/`` in the same form (``make
 release-views-build GRADE=1ghz RELEASE_LAYOUT=final``), and checks that the
 abstracts of the two grades agree in size and in every pin's shapes
@@ -385,7 +385,8 @@ Timing models
 
 Each corner's model is written in a session of its own, since with several
 corners loaded the fast model took the slow clock-to-output and hid hold
-misses at the top. A model holds setup and hold checks at every input against
+misses at the top. Every session reads the level's ``LEVEL.spef``, the
+external extractor's file that sign-off times. A model holds setup and hold checks at every input against
 ``core_clk`` or ``ring_clk``, clock-to-output arcs, the clock pins' insertion
 (``min_clock_tree_path`` and ``max_clock_tree_path``), minimum period and
 pulse width, and pin capacitances. The cluster's models take the tiles'
@@ -413,44 +414,29 @@ Every figure read from a model is an estimate. Flat timing with the netlists
 and parasitics of both levels, as the project's own check does, is the
 reference.
 
-The tile's models were compared with flat timing on every path across a
-tile's boundary inside the cluster, by port group, in both modes and at each
-corner (*Accuracy of the tile's timing model*, ``runs/model_accuracy.rst``).
-Flat timing there reads the joined boundary nets described under
-*Parasitics* below (``runs/flat_timing_stitch.rst``). The worst remaining
-optimism, model slack minus flat slack, on the released layouts of each
-grade in the release run of release 1.4 is below.
+The delivered tile models (``viq_tile_CORNER.lib``) were compared with flat
+timing on every path across a tile's boundary inside the cluster, by port
+group, in the functional mode at each corner, and so were the views that the
+cluster's sign-off reads, in both modes (*Accuracy of the tile's timing
+model*, ``runs/model_accuracy.rst``). Flat timing there reads the joined
+boundary nets described under *Parasitics* below
+(``runs/flat_timing_stitch.rst``). The optimism is the model's slack minus
+flat slack.
 
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - setup, 0.8 GHz
-     - hold, 0.8 GHz
-     - setup, 1.0 GHz
-     - hold, 1.0 GHz
-   * - SS
-     - 0.9 ps (``tag_*``)
-     - 1.1 ps (``free_count``)
-     - 0.9 ps (``scan_en``)
-     - 1.6 ps (``scan_out``)
-   * - TT
-     - 1.1 ps (``tag_*``)
-     - 1.3 ps (``free_count``)
-     - 1.0 ps (``scan_in``)
-     - 1.2 ps (``scan_out``)
-   * - FF
-     - 1.4 ps (``scan_en``)
-     - 2.0 ps (``scan_out``)
-     - 1.3 ps (``scan_en``)
-     - 1.2 ps (``scan_out``)
+The comparison of the delivered models was still running when these notes
+were written. On a development build of the 0.8 GHz top before its last
+chain fix it read at most +0.77, +1.11 and +1.26 ps on setup and +1.14,
++1.33 and +1.42 ps on hold at SS, TT and FF. The views of the release run
+read at most +0.87, +1.11 and +1.39 ps on setup and +1.27, +1.60 and +1.41 ps
+on hold at 0.8 GHz, in both modes.
 
 It comes from the tile's side of each boundary net, which the model holds as a
 pin capacitance. An integrator must keep 2 ps of setup and 2 ps of hold, the
-worst difference rounded up, beyond what a model gives on every path
-that starts or ends at a tile's port, at every corner, with the models of
-either grade. Note that the hold
-figure at FF (1.97 ps) leaves only 0.03 ps of that. Until the boundary nets
+worst difference rounded up, beyond what a model gives on every path that
+starts or ends at a tile's port, at every corner, with the models of either
+grade. The margin is meant for the delivered models in the functional mode,
+which is all that they hold, and was last measured on them on the
+development build named above; the release run measured the views. Until the boundary nets
 were joined, flat timing left out the top's part of every net that a tile
 drives and read hold at ``free_count`` up to 7.5 ps worse, and these notes
 asked for 8 ps of hold. The cluster's models

@@ -350,6 +350,9 @@ Records
   the faults of the top that the rebuilt layouts showed on the way.
 - ``flat_timing_stitch.rst``: the nets across the tiles' edges joined for
   flat timing, and flat timing and the model's accuracy before and after.
+- ``core_reset.rst``: the core reset's faults of release 1.4 at the top, their
+  tests and mends, the top laid out again at both grades, and the hand-off
+  models on the signed-off parasitics.
 - ``no_load_cells.rst``: the check for cells that drive no pin, what it found
   on release 1.3.1, and the 1.0 GHz top without its empty scan enable
   leaves.
