@@ -167,7 +167,8 @@ release-views-build:
 	+$(MAKE) handoff-views-tile handoff-views-cluster HANDOFF_LAYOUT=$(RELEASE_LAYOUT)
 	+$(MAKE) -j2 model-accuracy CHECKS_LAYOUT=$(RELEASE_LAYOUT) CHECKS_THREADS=2
 	+$(MAKE) -j2 model-accuracy CHECKS_LAYOUT=$(RELEASE_LAYOUT) CHECKS_THREADS=2 \
-	  MODEL_VIEWS=$(HANDOFF)/viq_tile MODEL_ACCURACY_NAME=model_accuracy_handoff MODEL_ACCURACY_MODES=func
+	  MODEL_VIEWS=$(HANDOFF)/viq_tile MODEL_ACCURACY_NAME=model_accuracy_handoff MODEL_ACCURACY_MODES=func \
+	  HANDOFF_LAYOUT=$(RELEASE_LAYOUT)
 
 # Abstracts of both grades, which must agree in size and pins so that either drops into the
 # same place
