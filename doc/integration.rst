@@ -423,20 +423,20 @@ boundary nets described under *Parasitics* below
 (``runs/flat_timing_stitch.rst``). The optimism is the model's slack minus
 flat slack.
 
-The comparison of the delivered models was still running when these notes
-were written. On a development build of the 0.8 GHz top before its last
-chain fix it read at most +0.77, +1.11 and +1.26 ps on setup and +1.14,
-+1.33 and +1.42 ps on hold at SS, TT and FF. The views of the release run
-read at most +0.87, +1.11 and +1.39 ps on setup and +1.27, +1.60 and +1.41 ps
-on hold at 0.8 GHz, in both modes.
+In the release run of release 1.5 the delivered 0.8 GHz models read at most
++0.81, +1.11 and +1.30 ps on setup and +1.12, +1.30 and +1.40 ps on hold at
+SS, TT and FF, in the functional mode. The views read at most +0.87, +1.11
+and +1.39 ps on setup and +1.27, +1.60 and +1.41 ps on hold at 0.8 GHz, and
++0.61, +0.83 and +1.08 ps and +1.24, +0.80 and +1.05 ps at 1.0 GHz, in both
+modes. The delivered 1.0 GHz models were compared alone after that run
+(``runs/release.rst``, *Release 1.5*).
 
 It comes from the tile's side of each boundary net, which the model holds as a
 pin capacitance. An integrator must keep 2 ps of setup and 2 ps of hold, the
 worst difference rounded up, beyond what a model gives on every path that
 starts or ends at a tile's port, at every corner, with the models of either
-grade. The margin is meant for the delivered models in the functional mode,
-which is all that they hold, and was last measured on them on the
-development build named above; the release run measured the views. Until the boundary nets
+grade. The margin was measured on the delivered models in the functional
+mode, which is all that they hold, and on the views in the scan shift mode. Until the boundary nets
 were joined, flat timing left out the top's part of every net that a tile
 drives and read hold at ``free_count`` up to 7.5 ps worse, and these notes
 asked for 8 ps of hold. The cluster's models

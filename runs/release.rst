@@ -18,10 +18,16 @@ by 18:02::
   SIGNOFF PASS viq_tile_1ghz: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
   SIGNOFF PASS viq_cluster_1ghz: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-When this record was written, the 22 project steps that had ended had all
-passed, and four were still running: the hand-off views of both grades with
-the models' accuracy, then the comparison of the grades' abstracts and the
-grade report. The run's end is not recorded here.
+  signoff: failed: release-views-1ghz
+
+The run ended at 18:07 with status 2 on one project step of 26: at 1.0 GHz
+the release views step wrote and checked the hand-off views and compared the
+views with flat timing, but its new comparison of the delivered models asked
+for the views of a recovered 1.0 GHz tile, because its sub-make did not pass
+the release layout on. Commit 7af4bef passes it on. That comparison was then
+run alone on the run's layouts (below). No whole run of 7af4bef was made.
+Every other step passed, the abstracts of both grades compared equal at both
+levels, and the grade and leakage reports were written.
 
 Release 1.5 mends two faults of a core reset at the top and the hand-off
 views' parasitics (``runs/core_reset.rst``). The tile's RTL is release 1.4's,
@@ -99,8 +105,8 @@ The project's other steps all passed. On the recovered 0.8 GHz layouts:
   3,984.5 uW;
 - the views that the cluster's sign-off reads against flat timing: worst
   optimism +0.87, +1.11 and +1.39 ps on setup and +1.27, +1.60 and +1.41 ps
-  on hold at SS, TT and FF (the delivered models' comparison was still
-  running);
+  on hold at SS, TT and FF, and the delivered models in the functional mode
+  +0.81, +1.11 and +1.30 ps on setup and +1.12, +1.30 and +1.40 ps on hold;
 - the combined drop at 1.25 times the virus power: 0.547% VDD and 0.562% VSS
   against 3%.
 
@@ -109,7 +115,8 @@ levels, the spare checks on the committed lists (101 and 338 cells in place),
 29,550 top instances (245,350 in all), SLVT 2.74% in the top and 10.41% over
 both levels, flat insertion 582.4 ps and skew 48.6 ps at SS, and flat hold +6.6 ps at
 FF. The combined drop at 1.25 times the virus power is 0.703% VDD and
-0.726% VSS.
+0.726% VSS. The views read at most +1.08 ps on setup and +1.24 ps on hold
+against flat timing.
 
 Checksums of release 1.5's DEFs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -301,10 +308,16 @@ exit status 0 after 123 minutes on 15 cores, beside CI on five of them::
   SIGNOFF PASS viq_cluster_scan_quiet: 30 passed; not applicable: lock, antenna, rebuilt, faults
   SIGNOFF PASS viq_cluster_1ghz: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-When this record was written, the 22 project steps that had ended had all
-passed, and four were still running: the hand-off views of both grades with
-the models' accuracy, then the comparison of the grades' abstracts and the
-grade report. The run's end is not recorded here.
+  signoff: failed: release-views-1ghz
+
+The run ended at 18:07 with status 2 on one project step of 26: at 1.0 GHz
+the release views step wrote and checked the hand-off views and compared the
+views with flat timing, but its new comparison of the delivered models asked
+for the views of a recovered 1.0 GHz tile, because its sub-make did not pass
+the release layout on. Commit 7af4bef passes it on. That comparison was then
+run alone on the run's layouts (below). No whole run of 7af4bef was made.
+Every other step passed, the abstracts of both grades compared equal at both
+levels, and the grade and leakage reports were written.
 
 Release 1.3.1 changes the 1.0 GHz top's layout alone. In release 1.3 that
 top's timing-driven placement had drawn the scan enable tree's upper buffers
