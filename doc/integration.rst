@@ -428,8 +428,9 @@ In the release run of release 1.5 the delivered 0.8 GHz models read at most
 SS, TT and FF, in the functional mode. The views read at most +0.87, +1.11
 and +1.39 ps on setup and +1.27, +1.60 and +1.41 ps on hold at 0.8 GHz, and
 +0.61, +0.83 and +1.08 ps and +1.24, +0.80 and +1.05 ps at 1.0 GHz, in both
-modes. The delivered 1.0 GHz models were compared alone after that run
-(``runs/release.rst``, *Release 1.5*).
+modes. The delivered 1.0 GHz models, compared alone on that run's layouts,
+read at most +1.06, +0.83 and +1.08 ps on setup and +0.62, +0.80 and
++1.05 ps on hold (``runs/release.rst``, *Release 1.5*).
 
 It comes from the tile's side of each boundary net, which the model holds as a
 pin capacitance. An integrator must keep 2 ps of setup and 2 ps of hold, the

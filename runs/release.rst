@@ -116,7 +116,9 @@ levels, the spare checks on the committed lists (101 and 338 cells in place),
 both levels, flat insertion 582.4 ps and skew 48.6 ps at SS, and flat hold +6.6 ps at
 FF. The combined drop at 1.25 times the virus power is 0.703% VDD and
 0.726% VSS. The views read at most +1.08 ps on setup and +1.24 ps on hold
-against flat timing.
+against flat timing, and the delivered models, compared alone after the run
+with the command of 7af4bef, +1.06, +0.83 and +1.08 ps on setup and +0.62,
++0.80 and +1.05 ps on hold at SS, TT and FF (``exit 0``).
 
 Checksums of release 1.5's DEFs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
